@@ -1,0 +1,169 @@
+Lionfish-CAC design review
+==========================
+
+The plan was reviewed against the requirements before design work, by
+reading only, in three passes: normal operation, limits and mode changes,
+and budgets. A second reading of the plan added four cases (R1 to R4). Each
+finding below was worked through with numbers, the plan was changed where
+the finding held, and each has a test or a run that shows it.
+
+The bench runs are named by their ``+test`` argument.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - After blanking the root gate is closed but ``s_axis_tready`` is high.
+       The frame-start beat is handshaken on an edge that the gated skid
+       register never sees, so the frame start is lost.
+     - high
+     - ``s_axis_tready`` is low whenever the root gate is closed. An ungated
+       wake flop samples ``s_axis_tvalid`` and opens the gate, and tready
+       rises one cycle later.
+     - ``stalls`` (gaps of 1, 12, 40 and 200 cycles inside and between
+       rows, tiles and frames, every beat compared); the same run at gate
+       level
+   * - DR2
+     - With frames back to back, the next frame start is accepted right
+       after the last flush row, while the old frame's last pairs are still
+       in the fringe stages, so they meet the new fringe settings.
+     - high
+     - tready falls from the beat count one cycle ahead of a tile's last
+       beat. After a frame's last flush it stays low until the stages after
+       the window are empty, and only then does the frame start make the
+       pending settings active.
+     - ``settings`` (two back-to-back frames with different R, centre and
+       fringe settings, a fringe that fires at the right edge of the last
+       row, the second frame start offered at once)
+   * - DR3
+     - A core reset with the gates closed gives no clock edges to the gated
+       registers, so they keep their old state (R reads 7 from an all-ones
+       start).
+     - high
+     - The synchronized core reset is ORed into the root and every leaf
+       enable. ``rst_n`` must be low for at least four cycles.
+     - ``core_reset`` (reset while idle with the gates closed, and in
+       mid-traffic, then a frame without a load); gate-level runs from
+       random and all-ones starts
+   * - DR4
+     - ``rst_n`` falls with ``s_axis_tvalid`` high. tready is still 1 in the
+       cycle before the first reset edge, so a beat is handshaken on that
+       edge and then cleared.
+     - high
+     - A three-stage core reset synchronizer. The ports close from stage two
+       and the core resets from stage three.
+     - ``core_reset`` (``rst_n`` falling at several phases with tvalid high;
+       no handshake from the first reset edge until the ports open; the beat
+       offered in the first open cycle is the first accepted)
+   * - DR5
+     - The binary frame count steps from 0x0FF to 0x100 at the ``cfg_clk``
+       edge that captures it, so any value can be read back.
+     - high
+     - Each status bit passes its own two-flop ``cfg_clk`` synchronizer and
+       the frame count is Gray-coded.
+     - ``ring_phase`` (loads swept across the frame-start handshake, count
+       read back as N or N + 1); sign-off's crossings check
+   * - DR6
+     - A: after one load, a core reset alone clears the edge detector's
+       last-level flop, and the detector then fires on the old toggle.
+       B: a short ring reset taken raw into the core ends before the ring
+       clears the toggle, so the cleared holding register is copied.
+     - medium
+     - The edge detector is not reset by the core reset. The ring's
+       synchronized reset is brought into ``clk`` through a two-flop
+       synchronizer, and while it is asserted the detector follows the
+       toggle without copying.
+     - ``core_reset`` (after one and after two loads, each followed by a
+       frame without a load); ``ring_reset`` (ring resets of 10, 20 and
+       30 ns with the toggle at 1)
+   * - DR7
+     - At W = 12 the window's scan flops and crossbar need about 2,400 um2,
+       67% of a 60 x 60 um region meant to be the least dense, and the north
+       band with every settings copy reaches 77 to 86%.
+     - medium
+     - The window region is at least 6,000 um2 at 40% or less. The ring,
+       holding and pending copies move south of the window. The floorplan
+       reports area and density inside each region.
+     - trial placement with its region report and congestion map; the CI
+       floorplan check
+   * - DR8
+     - ASAP7 rails alternate every 0.27 um and M8 is horizontal, so a wide
+       M8 strap covers rails of the other net, whose vias then have no
+       landing pad.
+     - medium
+     - M9 vertical straps feed the rails through stacked vias about every
+       20 um. M8 straps are at most 0.38 um wide and centred on rails of
+       their own net. Each SRAM column has its own M9 straps.
+     - the power-grid stage's connectivity check (the flow fails on an
+       unconnected supply); sign-off's grid and IR checks at 3 mW per SRAM
+   * - DR9
+     - The wake flop sits on the short ungated branch and is clocked about
+       200 ps before the mean arrival of the gated flops, against a 30 ps
+       window for port registers.
+     - medium
+     - After the tree, the wake flop's clock is delayed until it lies within
+       30 ps of the mean at SS and FF. tready is launched from the gated
+       side.
+     - post-tree report of port-register arrivals against the mean;
+       sign-off's clocks check
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After an odd number of loads the toggle and the detector are 1 and
+       the root gate is closed. A ring reset alone clears the toggle, but a
+       detector on the gated clock stays at 1 and later sees a load, so the
+       cleared holding register is copied into pending.
+     - high
+     - The load edge detector is in the ungated domain and follows the
+       toggle while the ring's synchronized reset is asserted.
+     - ``ring_reset`` (ring reset in idle after an odd number of loads,
+       then a frame with the settings unchanged)
+   * - R2
+     - The stream marks only starts and row ends, so the block cannot tell
+       which row ends a tile or which tile ends a frame, and R is undefined
+       after a core reset.
+     - high
+     - ``tile_rows`` and ``frame_tiles`` are settings. Zero means not
+       programmed, and such frames are discarded. A core reset clears the
+       settings, so R reads 1 and frames are discarded until a load.
+     - ``malformed`` (a frame with zero dimensions); ``core_reset`` (frames
+       after a reset without a load)
+   * - R3
+     - Software holds ``rst_n`` low, loads the ring and releases the reset.
+       A detector that follows the toggle during core reset absorbs the
+       load, and every frame then leaves uncorrected.
+     - high
+     - The detector is not reset by the core reset and copies only outside
+       it, so a load during the reset is copied when the reset ends.
+     - ``core_reset`` (a load while ``rst_n`` is low)
+   * - R4
+     - The last row of a frame arrives with 127 beats, and the next frame
+       start is taken as the missing beat, so the new frame is misaligned
+       and the old tile is never flushed.
+     - medium
+     - Rows end on the beat count. A start marker inside a row is held in
+       the skid register, the row is completed with zero pixels, the tile is
+       flushed and, for a frame start, the pipeline drains before the beat
+       is accepted.
+     - ``malformed`` (127-beat last row followed by a frame start, and the
+       other malformed rows of the interface document)
