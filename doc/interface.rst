@@ -74,9 +74,17 @@ both ``s_axis_tvalid`` and ``s_axis_tready`` are high.
 
 ``s_axis_tready`` is low during reset, while the root clock gate is closed,
 during the flush rows after each tile, while the pipeline drains at the end
-of a frame, and while the output FIFO has no room. After a gap the first
-beat is accepted at the earliest one cycle after ``s_axis_tvalid`` rises,
-and once streaming one beat is accepted per cycle.
+of a frame, and while the output FIFO has no room. When the root clock
+gate is closed, the first beat is accepted at the earliest on the second
+rising edge after ``s_axis_tvalid`` rises, and once streaming one beat is
+accepted per cycle.
+
+A beat counts as accepted by the core when the sequencer takes it from the
+skid register. A start marker that must wait (see malformed input) has been
+handshaken at the port but is accepted only later, and that moment makes
+the pending settings active and counts the frame. Near the end of a flush,
+with the sink stalling, up to two beats of the next tile can enter the skid
+register. They stay there until the flush ends.
 
 Output
 ~~~~~~
@@ -118,7 +126,10 @@ first. At a rising edge with ``cfg_load`` high the ring does not shift:
 - the load toggle changes state.
 
 The core copies the holding register into its pending settings within eight
-``clk`` cycles after the load edge. The pending settings become active when
+``clk`` cycles after the load edge. Every load writes the holding register,
+so reading the status is also a write of the settings: software shifts in
+the full settings image each time, and a status read with unchanged
+settings simply loads them again. The pending settings become active when
 the next frame-start beat is accepted. A load before that frame start
 replaces the pending settings, so the last load wins.
 
@@ -154,7 +165,12 @@ the core reset, and the frame count wraps.
 
 A frame whose active ``tile_rows`` or ``frame_tiles`` is zero is discarded:
 its beats are accepted and dropped until the next frame-start beat, and
-``frame_dropped`` is set.
+``frame_dropped`` is set. Its frame-start beat counts in ``frame_count``,
+and its other beats are not checked for ``tuser`` or ``tlast``.
+
+The drain at the end of a frame waits until every pair has left the fringe
+stages for the output FIFO. The FIFO itself need not be empty, because its
+contents are already complete.
 
 Resets
 ------

@@ -40,7 +40,7 @@ the coordinate generator computes a displacement ``(ddx, ddy)`` in units of
 3. ``u = min(rsq >> rsq_shift, 8192)``, then ``i = u >> 8`` (0 to 32) and
    ``f = u & 255``.
 4. With the channel's table ``T[0..32]`` and ``T[33] = T[32]``:
-   ``s = sat12(T[i] + ((T[i+1] - T[i]) * f + 128) >> 8)``.
+   ``s = sat12(T[i] + (((T[i+1] - T[i]) * f + 128) >> 8))``.
 5. ``ddx = clamp((dxr * s + 512) >> 10, -64 rx, 64 rx)`` and
    ``ddy = clamp((dyr * s + 512) >> 10, -64 R, 64 R)``, where
    ``rx = min(reach_x, H)`` and ``R = reach_y_m1 + 1``.
@@ -112,7 +112,7 @@ signal                format      rule at the stage's output
 pixel in and out      u10         none
 ``dxr``               s15         exact (``x`` at most 15,359)
 ``dyr``               s13         exact
-``rsq``               u28         exact (at most 252.7 million)
+``rsq``               u29         exact (at most 285.2 million)
 ``u``                 u6.8        shift, then saturate to 32.0
 table entry ``T``     s12         LSB 2^-16
 ``s``                 s12         round half up, saturate (cannot overflow)
@@ -224,8 +224,9 @@ Sequencing
 - Row ``r`` of a tile is written while output row ``y = r - R - 1`` is
   computed. The first ``R + 1`` rows of a tile produce no output.
 - After the last row of a tile, the sequencer makes ``R + 1`` flush rows of
-  128 steps with ``s_axis_tready`` low. Flush steps write neither the SRAMs
-  nor a valid beat into the window.
+  128 steps with ``s_axis_tready`` low. A flush step writes no SRAM. It
+  still writes the window slot, so that rows 0 to 8 reach the window, and
+  row slot 9 then holds no beat and is never addressed.
 - ``top_row`` is the row being received, and during a flush the last row
   received. Tap and G rows are clamped to 0 and ``top_row``, so a row of an
   earlier tile, or one that has not arrived, is never read.
