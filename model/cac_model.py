@@ -1,6 +1,5 @@
 from dataclasses import dataclass, field
 
-RING_BITS = 891
 TILE_WIDTH = 256
 TILE_STEP = 240
 HALO = 8
@@ -9,7 +8,6 @@ FIRST_PAIR = 4
 LAST_PAIR = 123
 TABLE_SIZE = 33
 H = 4
-L = 3
 
 # RING BIT MAP
 FIELDS = [
@@ -182,16 +180,22 @@ def correct_pixel(settings, planes, tile, c, y, top_row):
     return r_out, green[y][c], b_out
 
 
-def correct_tile(settings, rows, tile, top_row):
-    """Output rows 0..top_row of a tile given as rows of 128 beats."""
+def tile_planes(rows):
+    """R, G and B planes, indexed [row][column], of rows of 128 beats."""
     planes = ([], [], [])
-    for beats in rows[:top_row + 1]:
+    for beats in rows:
         for plane in planes:
             plane.append([0] * TILE_WIDTH)
         for p, data in enumerate(beats):
             for half, pixel in enumerate(unpack_beat(data)):
                 for channel in range(3):
                     planes[channel][-1][2 * p + half] = pixel[channel]
+    return planes
+
+
+def correct_tile(settings, rows, tile, top_row):
+    """Output rows 0..top_row of a tile given as rows of 128 beats."""
+    planes = tile_planes(rows[:top_row + 1])
     output = []
     for y in range(top_row + 1):
         row = []
@@ -224,12 +228,6 @@ class TileOutput:
 
 class CacModel:
     def __init__(self):
-        self.pending = Settings()
-        self.active = Settings()
-        self.frame_count = 0
-        self.tuser_error = 0
-        self.tlast_error = 0
-        self.frame_dropped = 0
         self.frames_started = 0
         self.tiles = []
         self.reset()
