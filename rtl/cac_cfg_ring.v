@@ -100,12 +100,22 @@ module cac_cfg_ring (
         .q   (ring_reset_sync)
     );
 
-    wire copy_due = (toggle_sync != copied_level) & ~ring_reset_sync;
+    // A ring reset of one cfg_clk cycle releases on the edge that clears the toggle, and the
+    // two crossings can resolve a cycle apart. The window is held three cycles longer so that
+    // the cleared toggle always arrives inside it.
+    reg  [2:0] ring_reset_recent;
+    wire       ring_reset_window = ring_reset_sync | (|ring_reset_recent);
+
+    always @(posedge clk) begin
+        ring_reset_recent <= {ring_reset_recent[1:0], ring_reset_sync};
+    end
+
+    wire copy_due = (toggle_sync != copied_level) & ~ring_reset_window;
     wire copy = copy_due & ~rst;
 
     // While the ring is in reset the detector follows the toggle, so clearing it is no load.
     always @(posedge clk) begin
-        if (ring_reset_sync | copy)
+        if (ring_reset_window | copy)
             copied_level <= toggle_sync;
     end
 
