@@ -1,0 +1,75 @@
+# TOOLS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQCHECK ?= eqcheck
+
+# DESIGN
+TOP := lionfish_cac
+RTL := $(wildcard rtl/*.v)
+MACRO_MODELS := $(wildcard rtl/macro/*.v)
+FUNC_SDC := constraints/lionfish_cac_func.sdc
+SHIFT_SDC := constraints/lionfish_cac_shift.sdc
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+
+# Slow-corner cells in both thresholds, with the register file last
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
+	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+# SYNTHESIS
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(FUNC_SDC)
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl -out $(@D) 2>&1 | tee $(@D)/synth.log
+
+# Window sizes for the trial placements: make size-14
+size-%: tools/synth.tcl $(RTL) $(FUNC_SDC)
+	mkdir -p $(BUILD)/size/w$*
+	$(SYNTH) tools/synth.tcl -window_cols $* -out $(BUILD)/size/w$* 2>&1 | tee $(BUILD)/size/w$*/synth.log
+
+# LAYOUT
+# A stage script in flow/ runs on 8 threads with its own log: $(call pnr_stage,flow/place.tcl,place)
+PNR_THREADS := 8
+pnr_stage = mkdir -p $(BUILD)/layout && \
+	$(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(BUILD)/layout/$(2).log $(1)
+
+# SIMULATION
+BENCH_TOP ?= $(TOP)_tb
+BENCH_FILES ?= $(wildcard tb/*.sv tb/*.v tb/models/*.v)
+SEED ?= 1
+PLUSARGS ?=
+sim:
+	$(SIM) sim --threads 4 --build-threads 4 --timescale 1ns/1ps $(RTL) $(MACRO_MODELS) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) $(PLUSARGS)
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so each job runs in the real
+# build folder with its inputs in in/.
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQ_LIBERTY := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIBERTY),'$(lib)')))]
+eq_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(1) \
+	--findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL)
+eq_run = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt || true; \
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml
+
+equivalence: $(SYNTH_NETLIST)
+	rm -rf $(BUILD)/equivalence/synth && mkdir -p $(BUILD)/equivalence/synth/in
+	$(call eq_reference,,$(BUILD)/equivalence/synth)
+	cp $(SYNTH_NETLIST) $(BUILD)/equivalence/synth/in/netlist.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/synth/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/synth.yaml > $(BUILD)/equivalence/synth/job.yaml
+	$(call eq_run,$(BUILD)/equivalence/synth)
+
+# A stitched netlist from layout: make equivalence-scan SCAN_NETLIST=build/...v
+equivalence-scan: $(SYNTH_NETLIST)
+	test -f "$(SCAN_NETLIST)"
+	rm -rf $(BUILD)/equivalence/scan && mkdir -p $(BUILD)/equivalence/scan/in
+	$(call eq_reference,--remove-port scan_out,$(BUILD)/equivalence/scan)
+	python3 tools/eqcheck/drop_outputs.py $(SCAN_NETLIST) $(BUILD)/equivalence/scan/in/netlist.v $(TOP) scan_out
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/scan/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/scan.yaml > $(BUILD)/equivalence/scan/job.yaml
+	$(call eq_run,$(BUILD)/equivalence/scan)
+
+.PHONY: sim equivalence equivalence-scan
