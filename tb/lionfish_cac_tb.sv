@@ -182,8 +182,7 @@ module lionfish_cac_tb;
       fail($sformatf("unexpected output beat %0d data %016x tuser %0d tlast %0d",
                      out_beats, m_axis_tdata, m_axis_tuser, m_axis_tlast));
     if (got !== expected_words[pointer][66:0])
-      fail($sformatf({"output beat %0d (entry %0d, tile row %0d pair %0d): got data %016x",
-                      " tuser %b tlast %b, expected data %016x tuser %b tlast %b"},
+      fail($sformatf("output beat %0d (entry %0d, tile row %0d pair %0d): got data %016x tuser %b tlast %b, expected data %016x tuser %b tlast %b",
                      out_beats, pointer, tile_beat / 120, 4 + tile_beat % 120, m_axis_tdata,
                      m_axis_tuser, m_axis_tlast, expected_words[pointer][63:0],
                      expected_words[pointer][65:64], expected_words[pointer][66]));
