@@ -102,8 +102,8 @@ tile) of 120 beats each, the pairs ``q = 4`` to ``123`` in order.
 
 With a source that sends without gaps and a sink that is always ready, the
 output handshake of pair ``q`` of row ``y`` comes exactly
-``(R + 1) x 128 + L + 10`` cycles after the input handshake of the same pair,
-where ``L = 3`` for the 12-column window. This is fixed for the frame, and it
+``(R + 1) x 128 + 12`` cycles after the input handshake of the same pair
+(``L + 10`` with ``L = 2`` for the 10-column window). This is fixed for the frame, and it
 is within the specification's limit of ``(R + 1) x 128 + 14`` cycles.
 
 Throughput
@@ -158,7 +158,7 @@ bits        field                   format  meaning
 890:886     ``fringe_strength``     u5      pull toward G in 1/16, read as at most 16
 ==========  ======================  ======  =============================================
 
-H is the largest horizontal reach of the window, 4 for W = 12. The status
+H is the largest horizontal reach of the window, 3 for the 10-column window. The status
 bits are written by the load and are only read; what software shifts into
 bits 18:0 is overwritten at the next load. The status fields are cleared by
 the core reset, and the frame count wraps.

@@ -203,6 +203,9 @@ W       h    L    latency - (R+1)*128
 16      6    4    14
 ======  ===  ===  =====================
 
+We build W = 10 (see Window width), so the latency is
+``(R + 1) * 128 + 12`` cycles.
+
 The latency is fixed for each frame, because every step after the skid
 register is a fixed pipeline. With stalls on either side it grows by the
 stalled cycles.
@@ -261,11 +264,30 @@ module                 function
 ``cac_reset_sync``     reset synchronizer with a chosen number of stages
 =====================  =======================================================
 
+Window width
+~~~~~~~~~~~~
+
+The window width W is the sizing parameter (``WINDOW_COLS``, even, 10 to
+16). We synthesized and placed every width with the same scripts and took
+the one whose placed cell count, taps excluded, came nearest 50,000:
+
+=====  ==================  ===============  ==================
+W      synthesized cells   placed cells     placed - 50,000
+=====  ==================  ===============  ==================
+10     42,894              48,720           -1,280
+12     46,011              52,111           +2,111
+14     48,839              54,997           +4,997
+16     51,808              not placed       (above 14)
+=====  ==================  ===============  ==================
+
+The block is built with W = 10, so the horizontal reach H is 3 columns and
+L is 2. The runs are recorded in the project's run table.
+
 Window register file
 ~~~~~~~~~~~~~~~~~~~~
 
-The window holds 10 rows by W columns of R and of B, 10 bits each (2,400 bits
-for W = 12). It is a circular buffer of W/2 column-pair slots. Each slot has
+The window holds 10 rows by W columns of R and of B, 10 bits each (2,000 bits
+for W = 10). It is a circular buffer of W/2 column-pair slots. Each slot has
 its own clock gate, so one slot (400 bits) is written per step. Row slots 0
 to 8 always take SRAMs 0 to 8, and row slot 9 takes the incoming beat, so the
 rotation of rows is resolved in the tap address and needs no write mux.
@@ -383,9 +405,10 @@ Main sizes
   1.4:1. The trial placement replaces the cell area by the measured one.
 - SRAM array: three columns of 8.36 um with two channels, three rows of
   33.6 um with two channels, about 50 x 104 um.
-- Window region: storage (2,400 scan flops, about 875 um2) and crossbar
-  (about 1,120 um2) give 2,000 um2, and about 2,400 um2 with decode and
-  buffers; at 40% that is 6,000 um2 (78 x 78 um).
+- Window region: the plan's 12-column window needed about 2,400 um2 of
+  storage, crossbar, decode and buffers, so 6,000 um2 at 40%. The 10-column
+  window measured 1,690 um2 in synthesis and about 2,030 um2 after repair,
+  so the same 6,000 um2 region holds it at about 34%.
 
 Power grid
 ~~~~~~~~~~

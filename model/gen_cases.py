@@ -265,12 +265,20 @@ def case_workload():
                           grad_threshold=50, hue_threshold=30, fringe_strength=9)
     second = make_settings(rng, 16, 2, 3, reach_x=4, centre_x=230, centre_y=60, rsq_shift=4,
                            grad_threshold=50, hue_threshold=30, fringe_strength=9)
+    # a centre well above the tile spreads both displacements over the whole
+    # reach with fractions in both axes, so every tap port reads every column
+    # and row slot with a weight
+    spread = make_settings(rng, 16, 2, 4, reach_x=4, centre_x=240, centre_y=200, rsq_shift=3,
+                           grad_threshold=50, hue_threshold=30, fringe_strength=9)
     case.load(first)
     case.mark(MARK_BUSY_FROM)
     case.frame(random_tiles(rng, 2, 16))
     case.frame(random_tiles(rng, 2, 16, "pattern"))
     case.drain()
     case.mark(MARK_BUSY_TO)
+    case.load(spread)
+    case.frame(random_tiles(rng, 2, 16))
+    case.drain()
     case.load(second)
     case.write()
 

@@ -1,6 +1,6 @@
 // Radial displacement of R and B, turned into window tap addresses and weights.
 module cac_coord_gen #(
-    parameter WINDOW_COLS = 12
+    parameter WINDOW_COLS = 10
 ) (
     input  wire         clk,
     input  wire         rst,

@@ -1,6 +1,6 @@
 // Nine SRAM line buffers with the window write and the G window.
 module cac_line_buffer #(
-  parameter WINDOW_COLS = 12
+  parameter WINDOW_COLS = 10
 ) (
   input clk,
   input rst,

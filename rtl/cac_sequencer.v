@@ -1,6 +1,6 @@
 // Step sequencer for tiles, rows and pairs, with flush, padding, drain and credit.
 module cac_sequencer #(
-    parameter WINDOW_COLS = 12
+    parameter WINDOW_COLS = 10
 ) (
     input  wire        clk,
     input  wire        rst,

@@ -1,6 +1,6 @@
 // Window register file with sixteen registered read ports.
 module cac_window_rf #(
-  parameter WINDOW_COLS = 12
+  parameter WINDOW_COLS = 10
 ) (
   input clk,
   input rst,

@@ -1,6 +1,6 @@
 // Lionfish-CAC lateral chromatic aberration corrector, two pixels per clock.
 module lionfish_cac #(
-    parameter WINDOW_COLS = 12
+    parameter WINDOW_COLS = 10
 ) (
     input  wire        clk,
     input  wire        rst_n,
