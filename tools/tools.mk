@@ -19,7 +19,9 @@ LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 
 # SYNTHESIS
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL) $(FUNC_SDC)
+STAMP_synth := tools/synth.tcl $(RTL) $(FUNC_SDC)
+
+$(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl -out $(@D) 2>&1 | tee $(@D)/synth.log
 
@@ -31,8 +33,8 @@ size-%: tools/synth.tcl $(RTL) $(FUNC_SDC)
 # LAYOUT
 # A stage script in flow/ runs on 8 threads with its own log: $(call pnr_stage,flow/place.tcl,place)
 PNR_THREADS := 8
-pnr_stage = mkdir -p $(BUILD)/layout && \
-	$(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(BUILD)/layout/$(2).log $(1)
+pnr_stage = mkdir -p $(FLOW_BUILD) && \
+	$(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(FLOW_BUILD)/$(2).log $(1)
 
 # SIMULATION
 BENCH_TOP ?= $(TOP)_tb
