@@ -50,7 +50,10 @@ sim:
 comma := ,
 empty :=
 space := $(empty) $(empty)
-EQ_LIBERTY := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LIBERTY),'$(lib)')))]
+# Repair in layout may also pick RVT cells, so the netlist side reads all three thresholds.
+LAYOUT_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*)) $(LIBERTY)
+EQ_LIBERTY := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LAYOUT_LIBERTY),'$(lib)')))]
 eq_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(1) \
 	--findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL)
 eq_run = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt || true; \
