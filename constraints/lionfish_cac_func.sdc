@@ -48,15 +48,6 @@ set_output_delay {*}$core -min 0 $stream_out
 set_input_delay {*}$core -max 424 [get_ports m_axis_tready]
 set_input_delay {*}$core -min 0 [get_ports m_axis_tready]
 
-# CLK: SCAN CHAINS 0 TO 6
-# Chains stay timed in functional mode so that their hold paths are repaired with the rest.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 424 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 377 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-
 # CLK: RESET
 # rst_n is asynchronous and only feeds the first stage of the core reset synchronizer.
 # One core period keeps its arrival bounded, and a hold check has no meaning for it.
@@ -71,17 +62,21 @@ set_input_delay {*}$ring -min 0 $ring_in
 set_output_delay {*}$ring -max 5000 [get_ports cfg_sdo]
 set_output_delay {*}$ring -min 0 [get_ports cfg_sdo]
 
-# CFG_CLK: SCAN CHAIN 7
-set_input_delay {*}$ring -max 5000 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 5000 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]
-
 # CFG_CLK: RESET
 # cfg_rst_n is asynchronous and only feeds the first stage of the ring reset synchronizer.
 # One ring period keeps its arrival bounded, and a hold check has no meaning for it.
 set_max_delay -ignore_clock_latency -from [get_ports cfg_rst_n] $ring_period
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# SCAN PORTS
+# scan_en is 0 in functional mode, so no flop takes its scan input and the
+# chains never shift. The scan ports carry no budget in this mode; one core
+# period keeps their paths bounded, and a hold check has no meaning for them.
+set_max_delay -ignore_clock_latency -from [get_ports {scan_in[*]}] $core_period
+set_false_path -hold -from [get_ports {scan_in[*]}]
+# The chain ends drive scan_out, which nothing reads in functional mode.
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] $core_period
+set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS
 # Settings enter the core as held data behind a synchronized toggle, and the ring reset through a

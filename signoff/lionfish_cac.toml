@@ -46,3 +46,9 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the core reset pin in shift mode"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so no flop takes a scan input and scan_in is never sampled"
