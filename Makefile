@@ -78,6 +78,10 @@ $(FLOW_BUILD)/global_place.png: $(FLOW_BUILD)/5_global_place.odb $(call stamp,pi
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/7_place.odb $(call stamp,picture)
 	$(call flow_picture,$<,$@)
 
+# The README's picture is the placement picture, scaled down.
+readme-picture: $(FLOW_BUILD)/place.png
+	convert $< -resize 640x -colors 64 doc/images/place.png
+
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 tapcell: $(FLOW_BUILD)/3_tapcell.odb
@@ -118,5 +122,5 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
 		$(BUILD)/signoff $(BUILD)/stamps
 
-.PHONY: all synth sizes $(FLOW_STAGES) check-floorplan test-check-floorplan equivalence-placed \
+.PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan equivalence-placed \
 	function early cases ci clean

@@ -9,30 +9,30 @@ ports, and the outcome wherever two requests meet.
 Ports
 -----
 
-=====================  ===  =====  =========  ====  ==========================================
-port                   dir  width  clock      edge  function
-=====================  ===  =====  =========  ====  ==========================================
-``clk``                in   1      -          S     core clock, 943 ps
-``rst_n``              in   1      async      S     core reset, active low, at least 4 cycles
-``s_axis_tdata``       in   64     ``clk``    W     two input pixels
-``s_axis_tuser``       in   2      ``clk``    W     bit 0 frame start, bit 1 tile start
-``s_axis_tlast``       in   1      ``clk``    W     row end
-``s_axis_tvalid``      in   1      ``clk``    W     input beat valid
-``s_axis_tready``      out  1      ``clk``    W     input beat accepted when high with tvalid
-``m_axis_tdata``       out  64     ``clk``    E     two output pixels
-``m_axis_tuser``       out  2      ``clk``    E     bit 0 frame start, bit 1 tile start
-``m_axis_tlast``       out  1      ``clk``    E     row end
-``m_axis_tvalid``      out  1      ``clk``    E     output beat valid
-``m_axis_tready``      in   1      ``clk``    E     sink ready
-``cfg_clk``            in   1      -          N     ring clock, 10 ns, asynchronous to ``clk``
-``cfg_rst_n``          in   1      async      N     ring reset, active low, at least 4 cycles
-``cfg_sdi``            in   1      ``cfg_clk``  N   ring serial data in
-``cfg_load``           in   1      ``cfg_clk``  N   load strobe
-``cfg_sdo``            out  1      ``cfg_clk``  N   ring serial data out
-``scan_en``            in   1      -          S     scan shift enable
-``scan_in``            in   8      both       S     scan chain inputs
-``scan_out``           out  8      both       S     scan chain outputs
-=====================  ===  =====  =========  ====  ==========================================
+=====================  ===  =====  ===========  ====  ==========================================
+port                   dir  width  clock        edge  function
+=====================  ===  =====  ===========  ====  ==========================================
+``clk``                in   1      -            S     core clock, 943 ps
+``rst_n``              in   1      async        S     core reset, active low, at least 4 cycles
+``s_axis_tdata``       in   64     ``clk``      W     two input pixels
+``s_axis_tuser``       in   2      ``clk``      W     bit 0 frame start, bit 1 tile start
+``s_axis_tlast``       in   1      ``clk``      W     row end
+``s_axis_tvalid``      in   1      ``clk``      W     input beat valid
+``s_axis_tready``      out  1      ``clk``      W     input beat accepted when high with tvalid
+``m_axis_tdata``       out  64     ``clk``      E     two output pixels
+``m_axis_tuser``       out  2      ``clk``      E     bit 0 frame start, bit 1 tile start
+``m_axis_tlast``       out  1      ``clk``      E     row end
+``m_axis_tvalid``      out  1      ``clk``      E     output beat valid
+``m_axis_tready``      in   1      ``clk``      E     sink ready
+``cfg_clk``            in   1      -            N     ring clock, 10 ns, asynchronous to ``clk``
+``cfg_rst_n``          in   1      async        N     ring reset, active low, at least 4 cycles
+``cfg_sdi``            in   1      ``cfg_clk``  N     ring serial data in
+``cfg_load``           in   1      ``cfg_clk``  N     load strobe
+``cfg_sdo``            out  1      ``cfg_clk``  N     ring serial data out
+``scan_en``            in   1      -            S     scan shift enable
+``scan_in``            in   8      both         S     scan chain inputs
+``scan_out``           out  8      both         S     scan chain outputs
+=====================  ===  =====  ===========  ====  ==========================================
 
 Every stream and ring port is driven by or captured in a flop, with at most a
 skid mux between. Outputs change only after a rising edge of their clock.
