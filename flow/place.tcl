@@ -43,18 +43,34 @@ foreach net {VDD VSS} {
 }
 
 # CHECKS
-# Only the first stages of the two reset synchronizers may lack a clocked
-# path: their input is an asynchronous pin, bounded by set_max_delay.
+# An endpoint may lack a clocked path only where every path into it starts at
+# an input that the SDC bounds by set_max_delay (the resets, and the scan
+# inputs in functional mode).
 check_setup -verbose -unconstrained_endpoints > $flow_dir/place_check_setup.rpt
 set unconstrained {}
 set report [open $flow_dir/place_check_setup.rpt r]
 foreach line [split [read $report] "\n"] {
-  set pin [string trim $line]
-  if {$pin eq "" || [string match "Warning:*" $pin]} {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
     continue
   }
-  if {![regexp $asynchronous_endpoints $pin]} {
-    lappend unconstrained $pin
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend unconstrained $name
+    continue
+  }
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    set start_name [get_full_name $start]
+    set bounded 0
+    foreach pattern $bounded_inputs {
+      if {[string match $pattern $start_name]} {
+        set bounded 1
+      }
+    }
+    if {!$bounded} {
+      lappend unconstrained $name
+      break
+    }
   }
 }
 close $report

@@ -38,8 +38,8 @@ set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M7
 set routing_adjustment 0.25
-# The only endpoints without a clocked path: the reset synchronizers' first stages
-set asynchronous_endpoints {^u_(core|ring)_reset_sync\.stage\[0\]\S*/D$}
+# Inputs that the SDC bounds by set_max_delay instead of a clocked budget
+set bounded_inputs {rst_n cfg_rst_n scan_in*}
 
 # FLOORPLAN
 set utilization 0.48
