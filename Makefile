@@ -102,6 +102,58 @@ test-check-floorplan:
 equivalence-placed: $(FLOW_BUILD)/7_place.odb
 	$(MAKE) equivalence-scan SCAN_NETLIST=$(FLOW_BUILD)/7_place.v
 
+# LAYOUT: CLOCK TREE TO GDS
+# The same stage scripts from the placed database on, each reading the one before it. Stages
+# from the clock tree on time the slow and the fast corner in both modes (flow/closing.tcl).
+FLOW_CLOSING_COMMON := $(FLOW_COMMON) flow/closing.tcl $(FUNC_SDC) $(SHIFT_SDC)
+FLOW_CLOSING := cts route eco final
+CLOSING_DATABASES := $(addprefix $(FLOW_BUILD)/,8_cts.odb 9_route.odb 10_eco.odb 11_final.odb)
+
+$(CLOSING_DATABASES): export SHIFT_SDC := $(SHIFT_SDC)
+
+STAMP_cts := flow/cts.tcl $(FLOW_CLOSING_COMMON)
+STAMP_route := flow/route.tcl $(FLOW_CLOSING_COMMON)
+STAMP_eco := flow/eco.tcl $(FLOW_CLOSING_COMMON)
+STAMP_final := flow/final.tcl flow/merge_gds.py flow/save_image.tcl $(FLOW_CLOSING_COMMON)
+
+$(FLOW_BUILD)/8_cts.odb: $(call stamp,cts) $(FLOW_BUILD)/7_place.odb
+	$(call pnr_stage,flow/cts.tcl,cts)
+
+$(FLOW_BUILD)/9_route.odb: $(call stamp,route) $(FLOW_BUILD)/8_cts.odb
+	$(call pnr_stage,flow/route.tcl,route)
+
+$(FLOW_BUILD)/10_eco.odb: $(call stamp,eco) $(FLOW_BUILD)/9_route.odb
+	$(call pnr_stage,flow/eco.tcl,eco)
+
+$(FLOW_BUILD)/11_final.odb: $(call stamp,final) $(FLOW_BUILD)/10_eco.odb
+	$(call pnr_stage,flow/final.tcl,final)
+
+# The final stage writes the DEF, the netlist, the merged GDS and the picture with its database.
+FINAL_FILES := $(addprefix $(FLOW_BUILD)/final.,def v gds png)
+$(FINAL_FILES): $(FLOW_BUILD)/11_final.odb
+	test -f $@
+
+cts: $(FLOW_BUILD)/8_cts.odb
+route: $(FLOW_BUILD)/9_route.odb
+eco: $(FLOW_BUILD)/10_eco.odb
+final: $(FINAL_FILES)
+
+# Clock insertion, skew and port registers against the mean at SS and FF, on any stage's
+# database: make clock-report CLOCK_STAGE=9_route
+CLOCK_STAGE ?= 11_final
+clock-report: export STAGE = $(CLOCK_STAGE)
+clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
+	$(call pnr_stage,flow/clock_report.tcl,clock_report_$(CLOCK_STAGE))
+
+# The report must refuse a tree whose wake flop hangs on the short branch without delay cells.
+test-clock-report: export STAGE = unpadded_wake
+test-clock-report: $(FLOW_BUILD)/8_cts.odb
+	$(call pnr_stage,flow/unpad_wake.tcl,unpad_wake)
+	if $(call pnr_stage,flow/clock_report.tcl,clock_report_unpadded_wake); then \
+		echo "the clock report passed a wake flop on the short branch"; exit 1; fi
+
+.PHONY: $(FLOW_CLOSING) clock-report test-clock-report
+
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.
 function:
@@ -124,3 +176,119 @@ clean:
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan equivalence-placed \
 	function early cases ci clean
+
+# OWN SIGN-OFF CHECKS
+# Targets that the sign-off command does not measure, each on one netlist at a time:
+# make checks CHECK_NETLIST=build/flow/final.v CHECK_DEF=build/flow/final.def CHECK_SPEF_SS=... CHECK_SPEF_TT=...
+# Without SPEF files the power and the read slack come from placement estimates.
+CHECKS := $(BUILD)/checks
+CHECK_NETLIST ?= $(FLOW_BUILD)/7_place.v
+CHECK_DEF ?= $(FLOW_BUILD)/7_place.def
+CHECK_SPEF_SS ?=
+CHECK_SPEF_TT ?=
+CHECK_NAME = $(basename $(notdir $(CHECK_NETLIST)))
+# The clock is ideal before the tree is built.
+CHECK_CLOCK ?= $(if $(findstring place,$(CHECK_NAME)),ideal,propagated)
+
+check_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,\
+	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*)))
+CHECK_CELLS_TT := $(call check_libraries,TT)
+CHECK_LIBERTY_SS := $(call check_libraries,SS) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+CHECK_LIBERTY_TT := $(CHECK_CELLS_TT) $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+CHECK_CELL_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CHECK_CELL_LEF) $(ASAP7)/lef/fakeregfile_128x64.lef
+CHECK_MODELS := $(CHECKS)/cells/cells.v
+
+# Simulation models of the cells, from Liberty, with an own model of the clock gate
+$(CHECK_MODELS): checks/cell_models.py checks/icg.v
+	python3 checks/cell_models.py $@ $(CHECK_CELLS_TT) $(addprefix --lef ,$(CHECK_CELL_LEF))
+
+scan_flush = python3 checks/scan_flush.py $(1) --cells $(CHECK_MODELS) --macro $(MACRO_MODELS) --out $(2)
+
+scan-flush: $(CHECK_MODELS)
+	mkdir -p $(CHECKS)/scan/$(CHECK_NAME)
+	$(call scan_flush,$(CHECK_NETLIST),$(CHECKS)/scan/$(CHECK_NAME)) | tee $(CHECKS)/scan/$(CHECK_NAME).log
+
+test-scan-flush: $(CHECK_MODELS)
+	python3 checks/cut_scan_link.py $(CHECK_NETLIST) $(CHECKS)/scan/cut/netlist.v
+	! $(call scan_flush,$(CHECKS)/scan/cut/netlist.v,$(CHECKS)/scan/cut) | tee $(CHECKS)/scan/cut.log
+	grep -q '^scan flush: FAIL chain [0-9] broken' $(CHECKS)/scan/cut.log
+
+slvt-share:
+	mkdir -p $(CHECKS)
+	python3 checks/slvt_share.py $(CHECK_NETLIST) | tee $(CHECKS)/slvt_share.log
+	python3 checks/slvt_share.py $(CHECK_DEF) | tee -a $(CHECKS)/slvt_share.log
+
+test-slvt-share:
+	mkdir -p $(CHECKS)
+	! python3 checks/slvt_share.py tests/cases/slvt_over_limit.def | tee $(CHECKS)/slvt_share_test.log
+	grep -q '^SLVT share: FAIL 33.3%' $(CHECKS)/slvt_share_test.log
+
+idle-ratio test-idle-ratio: export LIBERTY_FILES = $(CHECK_LIBERTY_TT)
+idle-ratio test-idle-ratio: export LEF_FILES = $(CHECK_LEF)
+idle_ratio = python3 checks/idle_ratio.py $(1) $(2) --cells $(CHECK_MODELS) --macro $(MACRO_MODELS) \
+	--bench tb/lionfish_cac_tb.sv --sdc $(FUNC_SDC) --out $(3)
+idle_parasitics = $(if $(CHECK_SPEF_TT),--spef $(CHECK_SPEF_TT),--def $(CHECK_DEF))
+
+idle-ratio: $(CHECK_MODELS)
+	mkdir -p $(CHECKS)/idle
+	$(call idle_ratio,$(CHECK_NETLIST),$(idle_parasitics),$(CHECKS)/idle/$(CHECK_NAME)) \
+		| tee $(CHECKS)/idle/$(CHECK_NAME).log
+
+# Free-running flops on the ungated clock: the design still works, but idles at a higher power.
+# Holding the root gate open alone was not enough to fail (4.6% at placement).
+IDLE_LOAD := $(CHECKS)/idle/idle_load
+idle_load_parasitics = $(if $(CHECK_SPEF_TT),--spef $(CHECK_SPEF_TT),--def $(IDLE_LOAD)/layout.def)
+
+test-idle-ratio: $(CHECK_MODELS)
+	python3 checks/add_idle_load.py $(CHECK_NETLIST) $(IDLE_LOAD) $(if $(CHECK_SPEF_TT),,--def $(CHECK_DEF))
+	! $(call idle_ratio,$(IDLE_LOAD)/netlist.v,$(idle_load_parasitics),$(IDLE_LOAD)) | tee $(IDLE_LOAD).log
+	grep -q '^idle ratio: FAIL [0-9.]*% (idle' $(IDLE_LOAD).log
+
+rf-read-slack test-rf-read-slack: export LIBERTY_FILES = $(CHECK_LIBERTY_SS)
+rf-read-slack test-rf-read-slack: export LEF_FILES = $(CHECK_LEF)
+rf_read = LIMITS=signoff/lionfish_cac.limits.toml OUT=$(2) $(1) \
+	openroad -no_init -no_splash -exit checks/rf_read_slack.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]'
+rf_read_design = $(if $(CHECK_SPEF_SS),NETLIST=$(CHECK_NETLIST) SPEF=$(CHECK_SPEF_SS),DEF=$(CHECK_DEF)) CLOCK=$(CHECK_CLOCK)
+
+rf-read-slack:
+	mkdir -p $(CHECKS)/rf_read
+	$(call rf_read,$(rf_read_design),$(CHECKS)/rf_read/$(CHECK_NAME)) | tee $(CHECKS)/rf_read/$(CHECK_NAME).log
+	grep -q '^rf_read slack: PASS' $(CHECKS)/rf_read/$(CHECK_NAME).log
+
+# A read path far longer than a cycle, and a netlist with no register of the group
+test-rf-read-slack:
+	mkdir -p $(CHECKS)/rf_read
+	python3 checks/make_rf_read_cases.py
+	git diff --exit-code --stat -- tests/cases/rf_read_slow.v tests/cases/rf_read_no_group.v
+	! $(call rf_read,NETLIST=tests/cases/rf_read_slow.v,$(CHECKS)/rf_read/slow) | tee $(CHECKS)/rf_read/slow.log
+	grep -q '^rf_read slack: FAIL -[0-9.]* ps' $(CHECKS)/rf_read/slow.log
+	! $(call rf_read,NETLIST=tests/cases/rf_read_no_group.v,$(CHECKS)/rf_read/no_group) \
+		| tee $(CHECKS)/rf_read/no_group.log
+	grep -q '^rf_read slack: FAIL the rf_read group is empty' $(CHECKS)/rf_read/no_group.log
+
+# The reset check runs in the four-state simulator, on the RTL and on the synthesized netlist.
+# Each is run with the ring reset released last and with the core reset released last.
+reset_x = $(MAKE) --no-print-directory sim BENCH_TOP=reset_x_tb \
+	BENCH_FILES="checks/reset_x_tb.sv $(CHECK_MODELS)" $(1) 2>&1 | tee $(2)
+reset_x_passes = $(call reset_x,$(1),$(2)) && grep -q '^reset X: PASS' $(2)
+
+reset-x: $(CHECK_MODELS) $(SYNTH_NETLIST)
+	mkdir -p $(CHECKS)/reset_x
+	$(call reset_x_passes,,$(CHECKS)/reset_x/rtl.log)
+	$(call reset_x_passes,PLUSARGS=+core_last,$(CHECKS)/reset_x/rtl_core_last.log)
+	$(call reset_x_passes,RTL=$(SYNTH_NETLIST),$(CHECKS)/reset_x/synth.log)
+	$(call reset_x_passes,RTL=$(SYNTH_NETLIST) PLUSARGS=+core_last,$(CHECKS)/reset_x/synth_core_last.log)
+
+# The ring's reset taken out, so cfg_sdo stays unknown
+test-reset-x: $(CHECK_MODELS)
+	python3 checks/drop_reset.py rtl $(CHECKS)/reset_x/no_ring_reset
+	! $(call reset_x,RTL="$$(echo $(CHECKS)/reset_x/no_ring_reset/*.v)",$(CHECKS)/reset_x/no_ring_reset.log)
+	grep -q '^reset X: FAIL cfg_sdo is unknown' $(CHECKS)/reset_x/no_ring_reset.log
+
+checks: scan-flush slvt-share idle-ratio rf-read-slack reset-x
+
+test-checks: test-scan-flush test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
+
+.PHONY: checks test-checks scan-flush test-scan-flush slvt-share test-slvt-share idle-ratio test-idle-ratio \
+	rf-read-slack test-rf-read-slack reset-x test-reset-x

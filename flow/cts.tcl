@@ -1,0 +1,205 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] closing.tcl]
+set stage_start [clock milliseconds]
+
+# DESIGN
+puts "loading $flow_dir/7_place.odb at ss, ff"
+read_corner_libraries {ss ff}
+read_db $flow_dir/7_place.odb
+read_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+set_wire_rc -clock -layer $clock_wire_layer
+
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own between it and the
+# logic. Clock ports and the scan enable, which is held in both modes, are
+# left out.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+free_stray_buffers
+legalize
+
+# SRAM CLOCK PINS OFF
+# The tree builder would give the register files a macro tree of their own,
+# clocked well apart from the registers. Their pins leave the tree here and
+# are hung on the gated branch again once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    lappend sram_pins [list $inst $pin [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
+
+# TREE
+# SLVT buffers keep the insertion delay within the 250 ps of the budget at
+# SS, which the root gate's enable path needs.
+set clock_buffers {}
+foreach size {4 6f 8 10 12f 16f 24} {
+  lappend clock_buffers BUFx${size}_ASAP7_75t_SL
+}
+set clock_skew_limit 30
+clock_tree_synthesis -max_skew $clock_skew_limit -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
+
+# SRAM CLOCK PINS ON
+# The pins go back onto the SRAM gate's output, and each macro gets a buffer
+# beside its clock pins, which load 50 fF.
+set db [ord::get_db]
+set sram_gate [$block findInst u_line_buffer.u_sram_gate.u_icg]
+set sram_clock [[$sram_gate findITerm GCLK] getNet]
+foreach item $sram_pins {
+  lassign $item inst pin net_name
+  if {$net_name ne [$sram_clock getName]} {
+    puts "Error: [$inst getName]/$pin was on $net_name, not on the SRAM gate"
+    exit 1
+  }
+  [$inst findITerm $pin] connect $sram_clock
+}
+set sram_gate_cell ICGx4_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+$sram_gate swapMaster [$db findMaster $sram_gate_cell]
+set index 0
+foreach item $sram_pins {
+  lassign $item inst pin
+  if {$pin ne "rclk"} { continue }
+  lassign [[$inst findITerm rclk] getAvgXY] - x y
+  set loads [get_pins [list [$inst getName]/rclk [$inst getName]/wclk]]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location [list [expr {[um $x] + 1.5}] [um $y]] \
+    -buffer_name sram_clock_$index -net_name sram_clock_$index
+  incr index
+}
+puts "SRAM clock buffers: $index, gate $sram_gate_cell"
+
+# CONSTRAINTS AGAIN
+read_modes {ss ff}
+estimate_parasitics -placement
+
+# SRAM CLOCK TAP
+# Hold into the register files needs 50 ps, so they are clocked ahead of
+# the registers by a lead, which the read paths gain too. The gate's clock
+# pin moves to the net of the gated trunk that comes nearest that lead,
+# tried on the six whose arrival, with the gate and buffer behind it,
+# promises it.
+set sram_clock_lead 40.0
+set sram_clock_pins [get_pins -of_objects [get_nets -of_objects [get_pins sram_clock*/Y]] -filter "direction == input"]
+proc sram_arrival {corner} {
+  mean [lmap pin $::sram_clock_pins {pin_arrival $pin $corner}]
+}
+# A gate far from its tap would load the trunk with its wire and delay
+# every register, so it stands beside the tap's driver.
+proc place_beside_driver {inst net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      $inst setLocation [$box xMin] [$box yMax]
+      return
+    }
+  }
+}
+set gate_clock_pin [get_pins u_line_buffer.u_sram_gate.u_icg/CLK]
+set behind_gate [expr {[sram_arrival ss] - [pin_arrival $gate_clock_pin ss]}]
+set register_mean [mean [dict values [clock_arrivals clk ss]]]
+set target [expr {$register_mean - $sram_clock_lead - $behind_gate}]
+
+set root_gate [$block findInst u_root_gate.u_icg]
+set trunk [list [[$root_gate findITerm GCLK] getNet]]
+set candidates {}
+while {[llength $trunk] > 0} {
+  set net [lindex $trunk 0]
+  set trunk [lrange $trunk 1 end]
+  set driver [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+  set arrival [pin_arrival $driver ss]
+  if {$arrival ne ""} {
+    lappend candidates [list [expr {abs($arrival - $target)}] [$net getName] $arrival]
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} { continue }
+    foreach out [[$iterm getInst] getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend trunk [$out getNet]
+      }
+    }
+  }
+}
+set gate_clock [$sram_gate findITerm CLK]
+set best {}
+foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
+  lassign $candidate - net_name arrival
+  place_beside_driver $sram_gate [$block findNet $net_name]
+  $gate_clock disconnect
+  $gate_clock connect [$block findNet $net_name]
+  estimate_parasitics -placement
+  set lead [expr {[mean [dict values [clock_arrivals clk ss]]] - [sram_arrival ss]}]
+  puts [format "SRAM gate on %-28s (%.1f ps at SS): SRAM clocks %.1f ps ahead of the registers" $net_name $arrival $lead]
+  if {$best eq "" || abs($lead - $sram_clock_lead) < [lindex $best 0]} {
+    set best [list [expr {abs($lead - $sram_clock_lead)}] $net_name]
+  }
+}
+set tap [lindex $best 1]
+place_beside_driver $sram_gate [$block findNet $tap]
+$gate_clock disconnect
+$gate_clock connect [$block findNet $tap]
+estimate_parasitics -placement
+puts [format "SRAM gate on %s; SRAM clocks at %.1f ps SS, %.1f ps FF; register mean %.1f ps SS, %.1f ps FF" \
+        $tap [sram_arrival ss] [sram_arrival ff] [mean [dict values [clock_arrivals clk ss]]] \
+        [mean [dict values [clock_arrivals clk ff]]]]
+
+# WAKE FLOP
+# The ungated wake flop is a port register on a short branch. Delay cells go
+# onto its leaf net while it is early at both corners, until it lies within
+# the tolerance of the mean arrival.
+set wake_pin {wake$_DFF_P_/CLK}
+set wake_tolerance 10.0
+set wake_delay_cell HB1xp67_ASAP7_75t_SL
+unset_dont_use [get_lib_cells */$wake_delay_cell]
+set wake_cells 0
+for {set step 0} {$step < 8} {incr step} {
+  set offsets {}
+  foreach corner {ss ff} {
+    set arrivals [clock_arrivals clk $corner]
+    dict set offsets $corner [expr {[dict get $arrivals $wake_pin] - [mean [dict values $arrivals]]}]
+  }
+  puts [format "wake flop: %+.1f ps at SS, %+.1f ps at FF from the mean" \
+          [dict get $offsets ss] [dict get $offsets ff]]
+  if {[tcl::mathfunc::max {*}[dict values $offsets]] > -$wake_tolerance} { break }
+  insert_buffer -buffer_cell $wake_delay_cell -load_pins [get_pins $wake_pin] \
+    -buffer_name wake_clock_delay -net_name wake_clock
+  incr wake_cells
+  estimate_parasitics -placement
+}
+set_dont_use [get_lib_cells */$wake_delay_cell]
+puts "wake flop delay cells: $wake_cells"
+
+# REPAIR
+# Both modes are timed at both corners, so setup is repaired at SS and hold
+# at FF, the scan inputs' shift paths included. Hold gets a margin for what
+# routing and extraction move, and may use the delay cells. A delay cell that hold repair puts on a net to several register
+# files is too weak for it, so slews are repaired after it.
+set hold_margin 10
+repair_timing -setup
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells */HB*xp67*]
+repair_design
+free_stray_buffers
+legalize
+
+# REPORTS
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_latency
+report_clock_arrivals {ss ff} 30.0
+save_stage 8_cts 1

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+source [file join [file dirname [info script]] closing.tcl]
+set stage_start [clock milliseconds]
+
+# DESIGN
+load_corners 8_cts
+set block [ord::get_db_block]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+
+# SRAM PIN EDGES
+# The register files' M4 pins sit 24 nm from the ends of their own M4 supply
+# stripes. Where an M5 track crosses a pin, the router drops a via onto it and
+# the via's M4 patch breaks spacing to the stripe; with M5 kept off the pin
+# edge it leaves each pin by an M4 stub instead. The strips are removed with
+# the other blockages in the final stage.
+set sram_edge_keepout {0.2 0.1}
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set box [$inst getBBox]
+  lassign $sram_edge_keepout inside outside
+  lassign [[$inst findITerm rclk] getAvgXY] - pin_x
+  if {$pin_x > ([$box xMin] + [$box xMax]) / 2} {
+    set x0 [expr {[$box xMax] - [dbu $inside]}]
+    set x1 [expr {[$box xMax] + [dbu $outside]}]
+  } else {
+    set x0 [expr {[$box xMin] - [dbu $outside]}]
+    set x1 [expr {[$box xMin] + [dbu $inside]}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
+
+# GLOBAL ROUTE
+# Overflow is judged before anything is repaired: a route that does not
+# converge stops the stage with its congestion by region.
+set congestion_file $flow_dir/9_congestion.rpt
+file delete $congestion_file
+if {[catch {global_route -congestion_report_file $congestion_file} message]} {
+  puts "Error: global routing did not converge: $message"
+  if {[file exists $congestion_file]} {
+    report_overflow $congestion_file
+  }
+  exit 1
+}
+if {[file exists $congestion_file]} {
+  report_overflow $congestion_file
+}
+
+# REPAIR ON GLOBAL ROUTES
+set hold_margin 5
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells */HB*xp67*]
+free_stray_buffers
+legalize
+global_route -end_incremental -congestion_report_file $congestion_file
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS
+# The kit's technology LEF gives no antenna rules, so the check is expected
+# to find nothing; a finding would be repaired here.
+set antennas [check_antennas -report_file $flow_dir/9_antenna_global.rpt]
+puts "antenna violations on global routes: $antennas"
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# DETAILED ROUTE
+set route_drc_file $flow_dir/9_route_drc.rpt
+detailed_route -output_drc $route_drc_file -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_signal_layer -droute_time_limit 5400
+set violations [route_violations $route_drc_file]
+puts "router violations: $violations"
+set antennas [check_antennas -report_file $flow_dir/9_antenna.rpt]
+puts "antenna violations: $antennas"
+
+# FILL
+# Plain fillers of each threshold voltage, so every gap matches the implant
+# of its neighbours. Decap cells carry M1 shapes that the wires could touch.
+without_partial_blockages {
+  filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+  check_placement -verbose
+}
+global_connect
+
+# SAVE
+# Extraction drops the router's patches from the database, so the stage is
+# written first and timed after.
+save_stage 9_route 1
+if {$violations > 0 || $antennas > 0} {
+  puts "Error: $violations router violations and $antennas antenna violations remain"
+  exit 1
+}
+
+# REPORTS
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+write_spef $flow_dir/9_route.spef
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_arrivals {ss ff} 30.0
