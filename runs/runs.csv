@@ -4,3 +4,17 @@ size_w12,f91b961,place,23.6,0,-11.1,143,,20693,52111,WINDOW_COLS=12 sizing run (
 size_w14,f91b961,place,17.7,0,-10.8,168,,21629,54997,WINDOW_COLS=14 sizing run (runs/sizing.rst)
 place,c388cb0,place,17.7,0,-10.1,188,,19784,48720,make place at WINDOW_COLS=10; rf_read slack +24.6 ps
 ci_place,6efea29,place,17.8,0,1.9,227,,19784,48617,CI run from a clean clone; scan ports bounded by set_max_delay in func; rf_read slack +75.4 ps
+cts_rvt_tree,c388cb0,cts,-26.0,-135.2,-79.2,,,19784,,trial of the clock tree stage with the default RVT tree; clk mean 380 ps at SS; before repair with the register files off the tree (runs/cts_clock_tree.rst)
+cts_lvt_tree,c388cb0,cts,-2.2,-2.5,-43.4,,,19784,,trial with an LVT tree; clk mean 296 ps at SS; before repair (runs/cts_clock_tree.rst)
+cts_slvt_tree,c388cb0,cts,-7.5,-10.3,-43.4,,,19784,,trial with an SLVT tree; clk mean 245 ps at SS; before repair (runs/cts_clock_tree.rst)
+cts_sram_leaf,c388cb0,cts,12.9,0,8.4,,,19784,,register files behind a leaf with column buffers; clocked 290 ps late at SS; 2748 hold buffers (runs/cts_sram_clock.rst)
+cts_sram_tap,6efea29,cts,9.8,0,9.4,,,19784,,SRAM gate on the gated trunk beside its tap; register files 27.5 ps ahead at SS; 557 hold buffers (runs/cts_sram_clock.rst)
+route_sram_pins,6efea29,route,20.3,0,9.2,263,2328,19784,,detailed route left 2328 M4 violations at the pin edges of two SRAM columns; slack from global routes (runs/route_sram_pin_edges.rst)
+route_sram_strips,6efea29,route,3.3,0,9.4,237,0,19784,50793,M5 strips over the SRAM pin edges; routed clean; slack extracted (runs/route_sram_pin_edges.rst)
+signoff_scan_heads,6efea29,signoff,21.9,0,-58.9,237,,19784,50793,sign-off slack/clocks/electrical/crossings: shift hold at 8 scan heads and 26 ports without buffer; func met (runs/signoff_scan_heads.rst)
+cts_stray_buffers,6efea29,cts,-141.2,0,8.9,,,19784,,legalization pulled 489 repair buffers back into their regions by up to 155 um; after freeing them +5.2 ps (runs/cts_stray_buffers.rst)
+signoff_both_modes,6efea29,signoff,38.9,0,6.9,213,0,19784,50792,both modes repaired and ports buffered; slack 36 of 36; electrical 13 of 13 (runs/signoff_scan_heads.rst)
+layout_wells,6efea29,signoff,,,,213,1013,19784,50792,sign-off layout checks: lvs wells open in the window (no fill under the partial blockage); drc M7.W.2 at the grid's via stacks (runs/layout_fill_and_grid_vias.rst)
+final,6efea29,final,29.7,0,7.6,213,0,19784,50792,make final on 8 threads in 2.5 min; slack from the flow's extraction over both modes; utilization 49.6% (runs/signoff_full.rst)
+signoff_full,6efea29,signoff,38.9,0,6.9,213,1013,19784,50792,whole sign-off with --record: 25 passed; fail structure (now allowed); crossings and drc M7.W.2 pending; drc column counts sign-off markers (runs/signoff_full.rst)
+eco_trial,6efea29,eco,29.7,0,13.6,,0,19784,,forced ECO round (hold margin 14 ps) on a copy of the routed database: 1007 hold buffers; 2161 nets rerouted clean (runs/eco_trial.rst)

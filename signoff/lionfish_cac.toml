@@ -52,3 +52,38 @@ scheme = "static"
 from = ["scan_in*"]
 modes = ["func"]
 reason = "scan_en is 0 in functional mode, so no flop takes a scan input and scan_in is never sampled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring.load_toggle"]
+modes = ["func"]
+reason = "the load toggle enters clk through the two-flop synchronizer u_cfg_ring.u_toggle_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage[1]"]
+modes = ["func"]
+reason = "the synchronized ring reset enters clk through the two-flop synchronizer u_cfg_ring.u_ring_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.frame_gray", "u_sequencer.tuser_sticky", "u_sequencer.tlast_sticky", "u_sequencer.dropped_sticky"]
+modes = ["func"]
+reason = "each status bit enters cfg_clk through its own two-flop synchronizer in u_cfg_ring.g_status_sync; the frame count is Gray-coded and the error bits are sticky"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring.holding"]
+to = ["u_cfg_ring.pending"]
+modes = ["func"]
+reason = "holding changes only on a load, on the cfg_clk edge that flips the load toggle, or on a ring reset, during which the load detector copies nothing; pending copies it through u_cfg_ring.u_pending_gate, whose enable follows from the toggle through u_cfg_ring.u_toggle_sync two or more clk cycles later"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[60]", "m_axis_tdata[61]", "m_axis_tdata[62]", "m_axis_tdata[63]"]
+reason = "bits 63:60 of an output beat are zero by the interface's beat format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "bits 63:60 of an input beat are ignored by the interface's beat format"
