@@ -161,15 +161,19 @@ proc walk_slab {cells band} {
   return $order
 }
 
+# A chain ends on a flop that captures no crossing and has a synchronous
+# reset (synthesis names such registers $_SDFF), so scan_out is known once
+# reset has acted in functional mode.
 proc end_clear {order} {
   set last [expr {[llength $order] - 1}]
   for {set i $last} {$i >= 0} {incr i -1} {
-    if {![dict exists $::first_stages [[lindex $order $i] getName]]} {
+    set name [[lindex $order $i] getName]
+    if {![dict exists $::first_stages $name] && [string match {*$_SDFF*} $name]} {
       break
     }
   }
   if {$i < 0} {
-    puts "Error: a chain holds only synchronizer first stages"
+    puts "Error: a chain has no reset flop outside the synchronizer first stages"
     exit 1
   }
   if {$i < $last} {

@@ -37,24 +37,6 @@ reason = "asynchronous reset pins, each synchronized to its own clock before use
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_rst_n"]
-modes = ["shift"]
-reason = "the ring reset pin in shift mode"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "the core reset pin in shift mode"
-
-[[crossing]]
-scheme = "static"
-from = ["scan_in*"]
-modes = ["func"]
-reason = "scan_en is 0 in functional mode, so no flop takes a scan input and scan_in is never sampled"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_cfg_ring.load_toggle"]
 modes = ["func"]
 reason = "the load toggle enters clk through the two-flop synchronizer u_cfg_ring.u_toggle_sync"
