@@ -286,9 +286,15 @@ test-reset-x: $(CHECK_MODELS)
 	! $(call reset_x,RTL="$$(echo $(CHECKS)/reset_x/no_ring_reset/*.v)",$(CHECKS)/reset_x/no_ring_reset.log)
 	grep -q '^reset X: FAIL cfg_sdo is unknown' $(CHECKS)/reset_x/no_ring_reset.log
 
+# The routed netlist, whose chains end on reset flops, so that scan_out is known too
+reset-x-final: $(CHECK_MODELS) $(FLOW_BUILD)/final.v
+	mkdir -p $(CHECKS)/reset_x
+	$(call reset_x_passes,RTL=$(FLOW_BUILD)/final.v,$(CHECKS)/reset_x/final.log)
+	$(call reset_x_passes,RTL=$(FLOW_BUILD)/final.v PLUSARGS=+core_last,$(CHECKS)/reset_x/final_core_last.log)
+
 checks: scan-flush slvt-share idle-ratio rf-read-slack reset-x
 
 test-checks: test-scan-flush test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
 
 .PHONY: checks test-checks scan-flush test-scan-flush slvt-share test-slvt-share idle-ratio test-idle-ratio \
-	rf-read-slack test-rf-read-slack reset-x test-reset-x
+	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x

@@ -62,10 +62,14 @@ module reset_x_tb;
   end
 
   // RESETS
-  // Every input is unknown at first. The control inputs then settle and both resets are held
-  // for exactly the minimum number of edges of their own clock. Data inputs stay unknown.
-  // With +core_last the core reset comes only after the ring reset has been released.
+  // Every input is unknown at first. The control inputs then settle and each reset is held for
+  // the minimum number of edges of its own clock. Data inputs stay unknown. By default both
+  // resets are asserted together, as at power-up, rst_n is released once cfg_rst_n has been low
+  // for its minimum, and the ring is released last. With +core_last the core reset comes only
+  // after the ring reset has been released.
   bit core_last;
+  bit ring_held = 1'b0;
+  bit core_released = 1'b0;
   bit ring_released = 1'b0;
   bit core_open = 1'b0;
   bit ring_open = 1'b0;
@@ -88,10 +92,14 @@ module reset_x_tb;
     if (core_last) begin
       wait (ring_released);
       @(negedge clk);
+      rst_n = 1'b0;
+    end else begin
+      rst_n = 1'b0;
+      wait (ring_held);
     end
-    rst_n = 1'b0;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
+    core_released = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge clk);
     core_open = 1'b1;
   end
@@ -100,6 +108,11 @@ module reset_x_tb;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b0;
     repeat (RESET_CYCLES) @(negedge cfg_clk);
+    ring_held = 1'b1;
+    if (!core_last) begin
+      wait (core_released);
+      @(negedge cfg_clk);
+    end
     cfg_rst_n = 1'b1;
     ring_released = 1'b1;
     repeat (SETTLE_CYCLES) @(posedge cfg_clk);

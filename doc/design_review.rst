@@ -113,8 +113,10 @@ Plan review
      - After the tree, the wake flop's clock is delayed until it lies within
        30 ps of the mean at SS and FF. tready is launched from the gated
        side.
-     - post-tree report of port-register arrivals against the mean;
-       sign-off's clocks check
+     - the clock report after the tree (``make clock-report``: every port
+       register against the mean at SS and FF, refused when the wake flop
+       sits on the short branch, ``make test-clock-report``); sign-off's
+       clocks check
 
 Second reading
 --------------

@@ -212,6 +212,15 @@ for at least four ``cfg_clk`` cycles.
 - ``cfg_load`` in the first ``cfg_clk`` cycle after the reset is a normal
   load.
 
+Power-up
+~~~~~~~~
+
+At power-up both resets are asserted together, and ``rst_n`` is released
+only after ``cfg_rst_n`` has been low for at least four ``cfg_clk`` cycles.
+The ring's registers hold arbitrary values until its reset has acted, and a
+core that leaves reset earlier can take them for a load. After that the
+order in which the two resets are released is free.
+
 Where requests meet
 -------------------
 
