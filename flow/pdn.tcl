@@ -75,16 +75,17 @@ foreach c $centres {
 }
 add_pdn_connect -grid core -layers {M1 M2}
 # A cut pitch of 0.114 um keeps the V6 and V8 arrays of the stacks apart by
-# the deck's spacing; the generated default is tighter. Five columns keep each
-# stack's M7 pad within the deck's 0.64 um width, where the full 1.6 um strap
-# gave 1.536 um pads.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 5
+# the deck's spacing; the generated default is tighter. Four columns keep each
+# stack's M7 pad within the deck's 0.64 um width (the full 1.6 um strap gave
+# 1.536 um pads) and its M5 pad clear of the even multiples of the M5 width
+# that the deck forbids (five columns gave 0.48 um).
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 # SRAM GRID
 set sram_masters [lsort -unique [lmap inst $macros {[$inst getMaster] getName}]]
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 5
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
 

@@ -18,3 +18,4 @@ layout_wells,6efea29,signoff,,,,213,1013,19784,50792,sign-off layout checks: lvs
 final,6efea29,final,29.7,0,7.6,213,0,19784,50792,make final on 8 threads in 2.5 min; slack from the flow's extraction over both modes; utilization 49.6% (runs/signoff_full.rst)
 signoff_full,6efea29,signoff,38.9,0,6.9,213,1013,19784,50792,whole sign-off with --record: 25 passed; fail structure (now allowed); crossings and drc M7.W.2 pending; drc column counts sign-off markers (runs/signoff_full.rst)
 eco_trial,6efea29,eco,29.7,0,13.6,,0,19784,,forced ECO round (hold margin 14 ps) on a copy of the routed database: 1007 hold buffers; 2161 nets rerouted clean (runs/eco_trial.rst)
+signoff_full_2,18d25a9,signoff,20.3,0,8.3,,1726,19784,50733,whole sign-off: 27 passed; drc M5.W.3 at the grid's five-column stacks (runs/signoff_full_2.rst)
