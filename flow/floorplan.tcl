@@ -81,6 +81,11 @@ set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil(($aspect_ratio * ($core_height + 2 * $m) - 2 * $m) / $site_width) * $site_width}]
+# The outline is fixed at RTL freeze; the sizing above is then only reported.
+if {[llength $frozen_core] == 2} {
+  puts [format "sized core %.3f x %.3f um, frozen core %.3f x %.3f um" $core_width $core_height {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $m}]
 set die_height [expr {$core_height + 2 * $m}]
 set core_lx $m

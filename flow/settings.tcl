@@ -48,6 +48,8 @@ set utilization 0.48
 set placement_growth 1.10
 set utilization_range {0.455 0.505}
 set aspect_ratio 1.4
+# Core width and height in um, frozen with the RTL
+set frozen_core {167.292 118.260}
 set core_margin 2.16
 set input_strip_width 12.0
 set sram_column_channel 12.0
