@@ -78,9 +78,9 @@ $(FLOW_BUILD)/global_place.png: $(FLOW_BUILD)/5_global_place.odb $(call stamp,pi
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/7_place.odb $(call stamp,picture)
 	$(call flow_picture,$<,$@)
 
-# The README's picture is the placement picture, scaled down.
-readme-picture: $(FLOW_BUILD)/place.png
-	convert $< -resize 640x -colors 64 doc/images/place.png
+# The README's picture is the final layout's picture, scaled down.
+readme-picture: $(FLOW_BUILD)/final.png
+	convert $< -resize 640x -colors 64 doc/images/final.png
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -162,6 +162,17 @@ function:
 early: $(FLOW_BUILD)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_place.def --out $(BUILD)/signoff/early
 
+# The whole sign-off on the final layout, then the own checks on its netlist with the parasitics
+# that sign-off extracted. It runs outside CI: about 20 minutes and 17 GB, and 15 more for the
+# own checks.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+FINAL_CHECKS := CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/final.def \
+	CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef
+
+signoff: $(FINAL_FILES)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(MAKE) checks reset-x-final $(FINAL_CHECKS)
+
 # The committed cases are what the generator writes.
 cases:
 	python3 model/gen_cases.py
@@ -175,7 +186,7 @@ clean:
 		$(BUILD)/signoff $(BUILD)/stamps
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan equivalence-placed \
-	function early cases ci clean
+	function early signoff cases ci clean
 
 # OWN SIGN-OFF CHECKS
 # Targets that the sign-off command does not measure, each on one netlist at a time:
