@@ -179,7 +179,8 @@ cases:
 	git diff --exit-code --stat -- tests/cases
 
 # CONTINUOUS INTEGRATION
-ci: cases function place check-floorplan test-check-floorplan equivalence-placed early
+ci: cases function place check-floorplan test-check-floorplan equivalence-placed early \
+	slvt-share rf-read-slack reset-x test-slvt-share test-rf-read-slack test-reset-x
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
