@@ -39,7 +39,7 @@ run                              leaf, column  trunk, gate   trunk, gate
                                  buffers       in the array  at the tap
 ===============================  ============  ============  ===========
 register mean at SS, ps          245.3         262.2         240.9
-register files at SS, ps         514          218.3         213.4
+register files at SS, ps         514           218.3         213.4
 lead over the registers, SS, ps  -269          +43.9         +27.5
 lead at FF, ps                   -140          +35.2         +18.3
 hold buffers                     2,748         1,963         557
