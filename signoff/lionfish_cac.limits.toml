@@ -59,3 +59,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_row_cycles"
 max = 128
+
+# OUTLINE
+# Fixed at RTL freeze: die 171.612 x 122.580 um at 1.4:1, from 48% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 21037
