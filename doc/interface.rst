@@ -74,10 +74,12 @@ both ``s_axis_tvalid`` and ``s_axis_tready`` are high.
 
 ``s_axis_tready`` is low during reset, while the root clock gate is closed,
 during the flush rows after each tile, while the pipeline drains at the end
-of a frame, and while the output FIFO has no room. When the root clock
-gate is closed, the first beat is accepted at the earliest on the second
-rising edge after ``s_axis_tvalid`` rises, and once streaming one beat is
-accepted per cycle.
+of a frame, and while the output FIFO has no room. It is also low after two
+rising edges in a row that sample ``s_axis_tvalid`` low. When the root
+clock gate is closed, ``s_axis_tready`` rises on the second rising edge after
+``s_axis_tvalid`` rises and the first beat is accepted on the third. The
+specification (Clock gating) gives when the gate closes. Once streaming, one
+beat is accepted per cycle.
 
 A beat counts as accepted by the core when the sequencer takes it from the
 skid register. A start marker that must wait (see malformed input) has been

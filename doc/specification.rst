@@ -363,12 +363,55 @@ gate drives the whole datapath clock. Its enable is the OR of:
 - a settings copy that is due or was made in the last three cycles,
 - the core reset.
 
-``s_axis_tready`` is a gated flop and is low whenever the root gate is
-closed. When ``s_axis_tvalid`` rises, the wake flop opens the gate and tready
-rises one cycle later, so the first beat after idle is always captured by a
-clocked register. Leaf gates sit on each window slot, on each pipeline stage
-(enabled by its valid bit), on the coordinate pipeline (enabled by the
-step), on the pending and active copies, and on the SRAM clocks.
+Leaf gates sit on each window slot, on each pipeline stage (enabled by its
+valid bit), on the coordinate pipeline (enabled by the step), on the pending
+and active copies, and on the SRAM clocks.
+
+Closing and waking
+~~~~~~~~~~~~~~~~~~
+
+The root enable is combinational from flops on ``clk``. It falls just after
+the edge on which its last term clears, and the gate drops every edge from
+the next one on. Idle power depends on how soon that happens. Counted in
+``clk`` edges, the terms clear as follows:
+
+=============================  ================================================
+term                           low from
+=============================  ================================================
+wake flop                      the first edge that samples ``s_axis_tvalid``
+                               low
+``s_axis_tready``              the second edge that samples ``s_axis_tvalid``
+                               low
+skid and main registers        the edge on which the sequencer takes the last
+                               beat
+step (``s2_advance``)          the edge after the last step
+pairs in flight, output FIFO   the edge on which the last output beat is taken
+and ``m_axis_tvalid``
+flush, padding                 the last flush step
+drain                          the edge after the last pair reaches the
+                               output FIFO or register
+settings copy                  the third core edge after the copy
+core reset                     the last reset edge
+=============================  ================================================
+
+Every step, flush and drain ends before the output beats it leads to have
+left, so the rule for idle power is short. With the source quiet, the gate
+passes the edge on which the last output beat is taken and drops every edge
+after it, unless a term of the table clears later. That happens when the
+last accepted beat makes no output pair, as in the first R + 1 rows of a
+tile. The sequencer takes the beat on the first edge after it, the step and
+``s_axis_tready`` clear on the second, and the gate drops every edge from the
+third. After a settings copy the gate stays open for three more core edges.
+
+``s_axis_tready`` is a gated flop and is low whenever the gate is closed.
+When ``s_axis_tvalid`` rises with the gate closed, the first edge that
+samples it reaches only the wake flop. The gate passes the second edge, on
+which tready rises, and the first beat is taken on the third, so the first
+beat after idle is always captured by a clocked register. With the gate and
+the port open, tready rises on the first edge instead. The idle run of the
+testbench checks the closed case on the first beat after its idle window,
+and every run checks that tready is low after two edges with
+``s_axis_tvalid`` low.
 
 The ungated domain holds only the wake flop, the root enable logic, the
 reset synchronizers and the load edge detector. The wake flop is a port

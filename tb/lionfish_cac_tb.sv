@@ -147,6 +147,15 @@ module lionfish_cac_tb;
   bit held_valid = 1'b0;
   logic [66:0] held_beat;
 
+  // ROOT GATE PROBE
+  // Armed by the end of an idle window. The root clock gate is closed then, so
+  // the edge that first sees tvalid reaches only the wake flop, tready rises on
+  // the next one and the first beat is taken two edges after tvalid is seen.
+  logic [1:0] tvalid_before = 2'b11;  // tvalid at the last two edges
+  bit gate_probe_armed = 1'b0;
+  longint gate_probe_edge = 0;
+  int gate_probes = 0;
+
   // FAILURE
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (cycle %0d, %0t)", reason, cycle, $realtime);
@@ -242,6 +251,15 @@ module lionfish_cac_tb;
       if (m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1) fail("m_axis_tvalid unknown");
     end
 
+    // tready falls on the second edge that sees tvalid low
+    if (!initial_reset && tvalid_before == 2'b00 && s_axis_tready !== 1'b0)
+      fail("s_axis_tready still high on the second edge after s_axis_tvalid fell");
+
+    if (gate_probe_armed && s_tvalid && gate_probe_edge == 0) begin
+      if (tvalid_before != 2'b00) fail("root gate probe armed while the source was not quiet");
+      gate_probe_edge = cycle;
+    end
+
     // input handshake
     if (s_tvalid && s_axis_tready === 1'b1 && !(reset_edges > 0 && initial_reset)) begin
       if (reset_edges >= 4) fail("input handshake during core reset");
@@ -259,6 +277,14 @@ module lionfish_cac_tb;
         spacing_checks++;
       end
       last_in_cycle = cycle;
+      if (gate_probe_armed) begin
+        if (cycle - gate_probe_edge != 2)
+          fail($sformatf("first beat after idle taken %0d edges after tvalid was seen, expected 2 with the root clock gate closed",
+                         cycle - gate_probe_edge));
+        $display("NOTE root gate probe: first beat after idle taken 2 edges after tvalid was seen");
+        gate_probe_armed = 1'b0;
+        gate_probes++;
+      end
       if (watch_first_beat) begin
         $display("NOTE first beat after the reset accepted %0d cycles after the last reset edge",
                  cycle - last_reset_edge);
@@ -275,6 +301,7 @@ module lionfish_cac_tb;
     end
     if (s_tvalid && s_axis_tready !== 1'b1) in_waits++;
     if (m_axis_tvalid === 1'b1 && !m_tready) out_waits++;
+    tvalid_before = {tvalid_before[0], s_tvalid};
     held_valid = 1'b0;
     if (m_axis_tvalid === 1'b1 && !initial_reset) begin
       if (reset_edges >= 4) fail("output handshake during core reset");
@@ -618,7 +645,11 @@ module lionfish_cac_tb;
         OP_MARK: begin
           case (int'(a))
             0: $display("FIGURE idle_from_ns %0d", longint'($realtime));
-            1: $display("FIGURE idle_to_ns %0d", longint'($realtime));
+            1: begin
+              $display("FIGURE idle_to_ns %0d", longint'($realtime));
+              gate_probe_armed = 1'b1;
+              gate_probe_edge = 0;
+            end
             2: $display("FIGURE busy_from_ns %0d", longint'($realtime));
             default: $display("FIGURE busy_to_ns %0d", longint'($realtime));
           endcase
@@ -671,6 +702,8 @@ module lionfish_cac_tb;
     if (!(expected_words[pointer][67] && expected_words[pointer][66:64] == KIND_END))
       fail($sformatf("run ended at expected entry %0d before the end", pointer));
 
+    if (gate_probe_armed) fail("root gate probe armed but no beat followed");
+
     for (int r = 1; r <= 4; r++)
       if (latency_max[r] != 0) begin
         $display("NOTE latency for R = %0d: %0d to %0d cycles (limit %0d, documents %0d)", r,
@@ -685,8 +718,8 @@ module lionfish_cac_tb;
     end
     $display("NOTE %0d input beats, %0d output beats, %0d loads, %0d status reads, %0d ring bits",
              in_beats, out_beats, loads, status_checks, ring_bits_checked);
-    $display("NOTE %0d cycles, %0d with an input beat waiting, %0d with an output held, %0d tile ends timed",
-             cycle, in_waits, out_waits, spacing_checks);
+    $display("NOTE %0d cycles, %0d with an input beat waiting, %0d with an output held, %0d tile ends timed, %0d root gate probes",
+             cycle, in_waits, out_waits, spacing_checks, gate_probes);
     $display("BENCH PASS");
     $finish;
   end
