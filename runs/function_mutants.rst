@@ -79,10 +79,8 @@ Root gate probe: 27 of 30
 -------------------------
 
 Runs: ``signoff run signoff/lionfish_cac.toml --only coverage,mutants -j 5``
-with ``--out /var/cache/lionfish_cac/mut_before`` on ``7d17618`` and with
-``--out /var/cache/lionfish_cac/mut_after`` on the working tree on top of
-it, between them ``--only design,bench -j 5 --out
-/var/cache/lionfish_cac/mut_bench``. The RTL and the test programs in
+on ``7d17618`` (before) and on the tree of ``2d842d2`` (after), each
+with its own ``--out``, and between them ``--only design,bench -j 5``. The RTL and the test programs in
 ``tests/cases`` are unchanged, the two draws are the same mutant for mutant,
 and only the verdict of number 6 moved.
 
@@ -165,8 +163,8 @@ mutants, control   17 of 20    17 of 20
 The six survivors left, three in each draw, are five equivalent ones and
 ``s7_valid``, whose difference lies outside the interface. All nine runs
 pass in the sign-off bench, with the simulator (``make sim`` with each run's
-plusargs), and on both netlists from every start (``--only gatesim -j 5
---out /var/cache/lionfish_cac/mut_gatesim``, 18 of 18 items). The probe
+plusargs), and on both netlists from every start (``--only gatesim -j 5``,
+18 of 18 items). The probe
 checks the gate after a long idle window, not the exact edge on which it
 closes. No test program offers a beat within a few edges of its last output
 beat, and the programs were left as they are.
