@@ -20,7 +20,12 @@ set limit_violations [regexp -all {VIOLATED} $slews]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
         $setup_slack $hold_slack $limit_violations]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $limit_violations == 0} {
+# Hold is mended up to a target, not just to zero. Scan links between
+# clock-gate branches leave routing at about +6 ps, and the fast corner is
+# extracted with the platform's one RC model, not a minimum one.
+set hold_target 10
+set hold_margin 14
+if {$setup_slack >= 0 && $hold_slack >= $hold_target && $limit_violations == 0} {
   puts "nothing to mend"
   save_stage 10_eco 1
   exit 0
@@ -39,7 +44,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin 2
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*xp67*]
 
 set changed {}
