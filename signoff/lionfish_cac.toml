@@ -20,6 +20,10 @@ sdc = ["constraints/lionfish_cac_shift.sdc"]
 
 [power]
 workload = "test=workload"
+# Full load is the sustained stretch of the workload run, two frames at full rate, which the
+# bench marks. The whole run also holds settings loads with the core clock gated.
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
 
 # SCAN
 [[inserted]]
