@@ -78,3 +78,10 @@ equivalence-scan: $(SYNTH_NETLIST)
 	$(call eq_run,$(BUILD)/equivalence/scan)
 
 .PHONY: sim equivalence equivalence-scan
+
+# HAND-OFF
+# A hand-off script runs on 4 threads with its log beside the views, and takes the settings
+# it needs from the environment: $(call pnr_handoff,flow/handoff_model.tcl,DIR,LOG,MODE=func CORNER=ss)
+HANDOFF_THREADS := 4
+pnr_handoff = mkdir -p $(2) && $(4) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(2) \
+	$(PNR) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
