@@ -154,6 +154,167 @@ test-clock-report: $(FLOW_BUILD)/8_cts.odb
 
 .PHONY: $(FLOW_CLOSING) clock-report test-clock-report
 
+# HAND-OFF
+# The views of the block for the chip, all from the final database, with checks of the abstract,
+# of the stand-alone constraints against the sign-off's and of the timing models against flat
+# timing of the same layout: make handoff
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CHECK := $(HANDOFF)/check
+HANDOFF_LIMITS := signoff/lionfish_cac.limits.toml
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/$(TOP),.lef .v .pg.v .max.spef .min.spef)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_MODEL_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model/$(TOP)_$(mode).sdc)
+# Functional mode only: in shift mode the router's timer checks the data pins of the scan flops,
+# which OpenSTA and sign-off leave untimed there, so a shift model disagrees with flat timing.
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_func_$(corner).lib)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
+
+# One session writes the abstract, both netlists and the parasitics, and measures the mean clock
+# arrivals that the constraints are built on.
+$(HANDOFF)/clock_arrivals.txt: flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
+	$(call pnr_handoff,flow/handoff.tcl,$(HANDOFF),handoff,FLOW_DIR=$(FLOW_BUILD))
+
+$(HANDOFF_LAYOUT): $(HANDOFF)/clock_arrivals.txt
+	test -f $@
+
+# The register file has no layout, so its cell stays empty in the GDS.
+$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# The constraints of the chip's view, and the copies that the timing models are written from,
+# which leave the driving cell out.
+$(HANDOFF_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt
+	python3 flow/handoff_sdc.py $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt $(HANDOFF)
+
+$(HANDOFF_MODEL_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt
+	python3 flow/handoff_sdc.py --no-driver $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt $(HANDOFF)/model
+
+# One session for each mode and corner: make build/handoff/lionfish_cac_func_ff.lib
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(word 2,$(subst _, ,$(1)))
+$(HANDOFF)/$(TOP)_%.lib: flow/handoff_model.tcl $(FLOW_CLOSING_COMMON) $(HANDOFF_MODEL_SDC) $(HANDOFF_LAYOUT)
+	$(call pnr_handoff,flow/handoff_model.tcl,$(HANDOFF),model_$*,\
+		FLOW_DIR=$(FLOW_BUILD) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*))
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Each port's worst slack, setup at SS and hold at FF, in one OpenSTA session each: flat under the
+# stand-alone constraints (flat_), flat under the sign-off's (signoff_), and through the model in a
+# wrapper (model_). make build/handoff/check/flat_func_ss.tsv
+handoff_side = $(if $(findstring ss,$(1)),max,min)
+handoff_upper = $(if $(findstring ss,$(1)),SS,FF)
+handoff_spef = $(HANDOFF)/$(TOP).$(if $(findstring ss,$(1)),max,min).spef
+handoff_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,\
+	$(wildcard $(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_,2201* 2111*)))) \
+	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+handoff_buffers = $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_2*) \
+	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+handoff_ports = SIDE=$(call handoff_side,$(2)) OUT=$(strip $(1)) TOP=$(strip $(3)) NETLIST=$(strip $(4)) \
+	SDC=$(strip $(5)) SPEF=$(strip $(6)) $(if $(7),LIBERTY_FILES="$(strip $(7))") \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit checks/handoff_ports.tcl > $(basename $(1)).log 2>&1 \
+	|| { tail -3 $(basename $(1)).log; exit 1; }
+
+$(HANDOFF_CHECK)/wrapper.v: checks/handoff_wrapper.py $(FLOW_BUILD)/final.v
+	python3 checks/handoff_wrapper.py $(FLOW_BUILD)/final.v $(TOP) $@
+
+$(HANDOFF_CHECK)/flat_%.tsv $(HANDOFF_CHECK)/signoff_%.tsv: \
+	export LIBERTY_FILES = $(call handoff_libraries,$(call handoff_upper,$*))
+$(HANDOFF_CHECK)/model_%.tsv: export LIBERTY_FILES = $(HANDOFF)/$(TOP)_$*.lib $(call handoff_buffers,$(call handoff_upper,$*))
+
+$(HANDOFF_CHECK)/flat_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_SDC) $(HANDOFF_LAYOUT)
+	mkdir -p $(@D)
+	$(call handoff_ports,$@,$*,$(TOP),$(FLOW_BUILD)/final.v,$(HANDOFF)/$(TOP)_$(call handoff_mode,$*).sdc,\
+		$(call handoff_spef,$*))
+
+$(HANDOFF_CHECK)/signoff_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_LAYOUT) $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	$(call handoff_ports,$@,$*,$(TOP),$(FLOW_BUILD)/final.v,constraints/$(TOP)_$(call handoff_mode,$*).sdc,\
+		$(call handoff_spef,$*))
+
+$(HANDOFF_CHECK)/model_%.tsv: checks/handoff_ports.tcl $(HANDOFF_CHECK)/wrapper.v $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_SDC)
+	$(call handoff_ports,$@,$*,$(TOP)_wrapper,$(HANDOFF_CHECK)/wrapper.v,$(HANDOFF)/$(TOP)_$(call handoff_mode,$*).sdc,)
+
+HANDOFF_PORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_func_$(corner).tsv \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/flat_$(mode)_$(corner).tsv $(HANDOFF_CHECK)/signoff_$(mode)_$(corner).tsv))
+.SECONDARY: $(HANDOFF_PORTS)
+
+# $(call handoff_compare,WHAT,MODE,CANDIDATE PREFIX,OUT PREFIX,MODELS)
+handoff_compare = python3 checks/handoff_compare.py $(1) --mode $(2) --netlist $(FLOW_BUILD)/final.v \
+	--sdc $(HANDOFF)/$(TOP)_$(2).sdc $(if $(5),--models $(5)) \
+	--reference $(HANDOFF_CHECK)/$(if $(findstring model,$(1)),flat,signoff)_$(2)_ss.tsv \
+	$(HANDOFF_CHECK)/$(if $(findstring model,$(1)),flat,signoff)_$(2)_ff.tsv \
+	--candidate $(3)_$(2)_ss.tsv $(3)_$(2)_ff.tsv --out $(4).table 2>&1 | tee $(4).log
+
+$(HANDOFF_CHECK)/model_func.txt: checks/handoff_compare.py $(HANDOFF_LIBERTY) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_func_$(corner).tsv $(HANDOFF_CHECK)/model_func_$(corner).tsv)
+	$(call handoff_compare,model,func,$(HANDOFF_CHECK)/model,$(basename $@),$(HANDOFF_LIBERTY))
+	grep -q '^handoff model func: PASS' $(basename $@).log
+	mv $(basename $@).log $@
+
+$(HANDOFF_CHECK)/constraints_%.txt: checks/handoff_compare.py \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_%_$(corner).tsv $(HANDOFF_CHECK)/signoff_%_$(corner).tsv)
+	$(call handoff_compare,constraints,$*,$(HANDOFF_CHECK)/flat,$(basename $@),)
+	grep -q '^handoff constraints $*: PASS' $(basename $@).log
+	mv $(basename $@).log $@
+
+check-handoff-model: $(HANDOFF_CHECK)/model_func.txt
+
+check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/constraints_$(mode).txt)
+
+check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def
+	mkdir -p $(HANDOFF_CHECK)
+	python3 checks/check_handoff_lef.py $< --netlist $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
+		| tee $(HANDOFF_CHECK)/lef.txt
+
+handoff: handoff-views check-handoff-lef check-handoff-sdc check-handoff-model
+
+# Each check must refuse its wrong input: a model with a shifted arc, a dropped arc and a missing
+# port, constraints with a tighter budget, and an abstract with pins on wrong layers, a missing pin
+# and a missing obstruction. The wrong views are made from the right ones by the recipes in
+# tests/cases.
+HANDOFF_TEST := $(BUILD)/handoff_test
+handoff_break = python3 checks/break_handoff_view.py tests/cases/$(1) $(2) $(3)
+
+test-handoff-model: $(HANDOFF_LIBERTY) $(HANDOFF_CHECK)/wrapper.v \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_func_$(corner).tsv)
+	mkdir -p $(HANDOFF_TEST)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_break,handoff_model_wrong.txt,\
+		$(HANDOFF)/$(TOP)_func_$(corner).lib,$(HANDOFF_TEST)/$(TOP)_func_$(corner).lib) &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports,$(HANDOFF_TEST)/model_func_$(corner).tsv,func_$(corner),\
+		$(TOP)_wrapper,$(HANDOFF_CHECK)/wrapper.v,$(HANDOFF)/$(TOP)_func.sdc,,\
+		$(HANDOFF_TEST)/$(TOP)_func_$(corner).lib $(call handoff_buffers,$(call handoff_upper,$(corner)))) &&) true
+	! $(call handoff_compare,model,func,$(HANDOFF_TEST)/model,$(HANDOFF_TEST)/model_func,\
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TEST)/$(TOP)_func_$(corner).lib))
+	grep -q '^handoff model func: FAIL' $(HANDOFF_TEST)/model_func.log
+	grep -q '^  m_axis_tvalid setup slack' $(HANDOFF_TEST)/model_func.log
+	grep -q '^  s_axis_tvalid has no hold arc in the model' $(HANDOFF_TEST)/model_func.log
+	grep -q '^  cfg_sdo is missing from' $(HANDOFF_TEST)/model_func.log
+
+test-handoff-sdc: $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF_CHECK)/signoff_shift_ss.tsv $(HANDOFF_CHECK)/signoff_shift_ff.tsv
+	mkdir -p $(HANDOFF_TEST)
+	$(call handoff_break,handoff_sdc_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP)_shift.sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports,$(HANDOFF_TEST)/flat_shift_$(corner).tsv,shift_$(corner),\
+		$(TOP),$(FLOW_BUILD)/final.v,$(HANDOFF_TEST)/$(TOP)_shift.sdc,$(call handoff_spef,$(corner)),\
+		$(call handoff_libraries,$(call handoff_upper,$(corner)))) &&) true
+	! $(call handoff_compare,constraints,shift,$(HANDOFF_TEST)/flat,$(HANDOFF_TEST)/constraints_shift,)
+	grep -q '^handoff constraints shift: FAIL' $(HANDOFF_TEST)/constraints_shift.log
+	grep -q '^  cfg_sdo setup slack' $(HANDOFF_TEST)/constraints_shift.log
+
+test-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def
+	mkdir -p $(HANDOFF_TEST)
+	$(call handoff_break,handoff_lef_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP).lef)
+	! python3 checks/check_handoff_lef.py $(HANDOFF_TEST)/$(TOP).lef --netlist $(FLOW_BUILD)/final.v \
+		--def $(FLOW_BUILD)/final.def | tee $(HANDOFF_TEST)/lef.log
+	grep -q '^handoff LEF: FAIL 4 problems' $(HANDOFF_TEST)/lef.log
+
+test-handoff: test-handoff-lef test-handoff-sdc test-handoff-model
+
+.PHONY: handoff handoff-views check-handoff-model check-handoff-sdc check-handoff-lef \
+	test-handoff test-handoff-model test-handoff-sdc test-handoff-lef
+
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.
 function:
@@ -184,7 +345,7 @@ ci: cases function place check-floorplan test-check-floorplan equivalence-placed
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
-		$(BUILD)/signoff $(BUILD)/stamps
+		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST)
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan equivalence-placed \
 	function early signoff cases ci clean
