@@ -332,7 +332,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/fina
 
 signoff: $(FINAL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) checks reset-x-final $(FINAL_CHECKS)
+	$(MAKE) checks reset-x-final clock-report $(FINAL_CHECKS)
 
 # The committed cases are what the generator writes.
 cases:

@@ -19,3 +19,5 @@ final,6efea29,final,29.7,0,7.6,213,0,19784,50792,make final on 8 threads in 2.5 
 signoff_full,6efea29,signoff,38.9,0,6.9,213,1013,19784,50792,whole sign-off with --record: 25 passed; fail structure (now allowed); crossings and drc M7.W.2 pending; drc column counts sign-off markers (runs/signoff_full.rst)
 eco_trial,6efea29,eco,29.7,0,13.6,,0,19784,,forced ECO round (hold margin 14 ps) on a copy of the routed database: 1007 hold buffers; 2161 nets rerouted clean (runs/eco_trial.rst)
 signoff_full_2,18d25a9,signoff,20.3,0,8.3,,1726,19784,50733,whole sign-off: 27 passed; drc M5.W.3 at the grid's five-column stacks (runs/signoff_full_2.rst)
+eco_hold,daf5cf9,eco,19.3,0,13.7,,0,19784,53222,ECO stage mends hold below +10 ps with a 14 ps margin: 1630 new or resized cells; 3319 nets routed again; slack from the flow's extraction (runs/eco_hold.rst)
+signoff_eco,540bea8,signoff,26.7,0,12.1,,0,19784,53222,whole sign-off with --record on the ECO layout of daf5cf9 and the busy power window: 28 passed; IR 1.974% (runs/eco_hold.rst)
