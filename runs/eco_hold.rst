@@ -66,6 +66,24 @@ measured in ``runs/power_basis.rst``; the recorded whole-run figure of that
 layout was 51.88 mW and 0.90%. The record check had nothing to compare,
 since this run wrote ``runs/signoff.csv`` anew.
 
+Own checks
+----------
+
+``make checks reset-x-final`` with the final netlist and the SS and TT
+parasitics of this run, and ``make clock-report`` on the final database::
+
+    scan flush: PASS 8 chains, 8843 flops, lengths 1005 1006 1005 1006 1005 1006 1006 1804, 180 s (build/flow/final.v)
+    SLVT share: PASS 10.0% (5297 of 53222 standard cells, limit 25%) (build/flow/final.def)
+    idle ratio: PASS 3.8% (idle 0.5031 mW over workload 13.3944 mW, limit 15%, parasitics extracted, period 0.943 ns, 658 s) (build/flow/final.v)
+    rf_read slack: PASS 136.1 ps at SS, period 943.0 ps, uncertainty 28.0 ps, 5% OCV, parasitics extracted, propagated clock
+    reset X: PASS no control output unknown from 4 cycles after release, core reset last (348 clk and 30 cfg_clk samples)
+    worst port register 9.3 ps from the mean (limit 30 ps)
+
+The four-state reset check passed on the RTL, the synthesized and the final
+netlist, in both release orders. The SLVT share fell from 10.3% to 10.0%,
+since the hold buffers are not SLVT, and the idle ratio rose from 3.7% to
+3.8%.
+
 Not checked
 -----------
 
