@@ -1,0 +1,85 @@
+DRC over the die
+================
+
+Runs: ``signoff run signoff/lionfish_cac.toml --only drc --seed N -j 3``,
+each with its own ``--out``, for N = 1 to 8, and the default draw (seed 0) of
+the whole run of ``runs/eco_hold.rst``, all on the final GDS of the layout of
+``daf5cf9`` (``final.gds`` ``38fa8dbb...``). The release build of
+``runs/release_1_0.rst`` wrote a GDS identical to it byte for byte.
+
+The kit has no sign-off deck, so the sign-off runs the flow's KLayout deck on
+windows of about 10 um cut out of the die: 47 of the 234 windows a run, drawn
+at random with a weight that grows with the signal wires in the window. Each
+``--seed`` gives another draw. We read which windows each run drew from the
+cut GDS files that it leaves (``runs/drc_windows.py``, which takes the centre
+of the small via and cell shapes in each cut and finds its window).
+
+Result
+------
+
+No draw found a marker of a rule beyond a stock block's, so each ended::
+
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 47 of the die's 234 windows; --seed draws others
+            note: 23606 markers lie in 16 rules that stock blocks break too, and are not judged
+
+==========  ================  ===============
+draws       windows read      windows left
+==========  ================  ===============
+1 (seed 0)  47                187
+2           79                155
+3           104               130
+5           138               96
+7           157               77
+9           170               64
+==========  ================  ===============
+
+After nine draws 170 of the 234 windows had been read at least once. Map of
+the die, north up, west left, ``#`` read and ``.`` not read::
+
+    . . . . # # # # # # # # # # # # # #
+    . . . . . . # # # # # # # # # # # #
+    . # . . # . # # # # # # # # # # # #
+    . . . . # # # # # . # # # # # # # #
+    . . . . . # . # # # # # # # # # # #
+    . # . . # . # # # # # # # # # # # #
+    # # # . . # # # # . # # # # # # # #
+    # . # . . # # # # # # # # # # # # #
+    . . . # # . # # # # . # # # # # . #
+    . . . . . . # # # # # # . # # # # #
+    . # . . . . # . # # # # # # # # # #
+    . . # . . . # # # # # # # # # # # #
+    . . # . # . # # # # # # # # # # . #
+
+The windows left are mostly in the six west columns, over the register file
+array and its channels, with eight more scattered over the rest of the die.
+The array holds the fewest signal wires, so the draw reaches it least: the
+last three draws added 13 windows together. Those windows hold the register
+files' pins, the grid's straps over the array and the wires that cross it. The router's own check of the technology LEF's rules ran on the whole
+die in the sign-off's routing check, with no violation, but it does not hold
+the deck's rules. We stopped at nine draws, between other runs, and say so:
+64 windows of the die have not been checked by the deck.
+
+Markers of the stock rules, summed over the nine draws (a window drawn twice
+counts twice), none judged:
+
+=================  ========
+rule               markers
+=================  ========
+V5.M6.AUX.2        49,624
+V7.M8.AUX.2        29,864
+V2.M3.AUX.2        28,596
+M1.S.2             21,097
+LIG.S.4-5          20,616
+M8.W.2             15,006
+V6.M7.AUX.2        14,932
+V4.M5.AUX.2        14,930
+M4.S.5             9,402
+LIG.LISD.S.7       2,984
+M5.S.5             2,125
+M8.S.8             849
+V0.S.1             848
+M8.S.6             758
+M4.S.3             65
+M4.S.4             33
+=================  ========
