@@ -6,6 +6,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from netlist_ports import port_bits
+
 EDGE_TOLERANCE = 0.001  # um
 
 parser = argparse.ArgumentParser()
@@ -48,25 +50,7 @@ def planned(name):
 
 
 # PORTS
-ports = {}
-with args.netlist.open() as stream:
-    inside = False
-    for line in stream:
-        if re.match(rf"\s*module\s+{re.escape(args.top)}\b", line):
-            inside = True
-            continue
-        if not inside:
-            continue
-        match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
-        if match:
-            direction, high, low, name = match.groups()
-            if high is None:
-                ports[name] = direction
-            else:
-                for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
-                    ports[f"{name}[{bit}]"] = direction
-        elif re.match(r"\s*(wire|endmodule)\b", line):
-            break
+ports = port_bits(args.netlist, args.top)
 if not ports:
     fail(f"no ports of {args.top} in {args.netlist}")
 

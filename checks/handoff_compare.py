@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from netlist_ports import port_bits
+
 # The model reproduced the flat timing of the final layout to 0.5 ps on every clocked port, and
 # the stand-alone constraints the sign-off's to 0.5 ps; 2 ps leaves room for table interpolation
 # and for the mean arrival against the sign-off's reference register, and nothing for a wrong arc.
@@ -54,24 +56,7 @@ def read_slacks(path):
 def netlist_ports(path):
     if not path.is_file():
         fail(f"missing {path}")
-    ports = []
-    with path.open() as stream:
-        inside = False
-        for line in stream:
-            if re.match(rf"\s*module\s+{re.escape(args.top)}\b", line):
-                inside = True
-                continue
-            if not inside:
-                continue
-            match = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", line)
-            if match:
-                _, high, low, name = match.groups()
-                if high is None:
-                    ports.append(name)
-                else:
-                    ports += [f"{name}[{bit}]" for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1)]
-            elif re.match(r"\s*(wire|endmodule)\b", line):
-                break
+    ports = list(port_bits(path, args.top))
     if not ports:
         fail(f"no ports of {args.top} in {path}")
     return ports

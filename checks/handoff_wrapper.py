@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
-import re
 import sys
 from pathlib import Path
+
+from netlist_ports import declarations
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", type=Path, help="the block's netlist, for its ports")
@@ -20,21 +21,9 @@ if not args.netlist.is_file():
     fail(f"missing {args.netlist}")
 
 # PORTS
-# Only the module's header and declarations are read, up to the first wire.
 ports = []
-with args.netlist.open() as stream:
-    inside = False
-    for line in stream:
-        if re.match(rf"\s*module\s+{re.escape(args.top)}\b", line):
-            inside = True
-            continue
-        if not inside:
-            continue
-        match = re.match(r"\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;", line)
-        if match:
-            ports.append((match.group(1), (match.group(2) or "").strip(), match.group(3)))
-        elif re.match(r"\s*(wire|endmodule)\b", line):
-            break
+for direction, high, low, name in declarations(args.netlist, args.top):
+    ports.append((direction, "" if high is None else f"[{high}:{low}]", name))
 if not ports:
     fail(f"no ports of {args.top} in {args.netlist}")
 

@@ -261,9 +261,6 @@ Each check exited 1 and each test target, which expects that, passed.
 What went unchecked
 -------------------
 
-- The views belong to the layout of 21:50, on which sign-off has not run, and
-  not to the signed-off one. They must be made again on the layout that is
-  finally signed off.
 - The minimum RC file is the maximum one. No extraction with other rules was
   tried.
 - The flat side of the model check uses the hand-off SPEF and the kit's
