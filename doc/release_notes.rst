@@ -4,7 +4,9 @@ Lionfish-CAC release 1.0
 Release 1.0 is the flat ASAP7 block ``lionfish_cac`` at 1.06 GHz, built
 from commit ``c6735b5``. The die is 171.612 x 122.580 um with 53,222
 placed standard cells and nine 128 x 64 register files as line buffers.
-Later commits change documents and run records only.
+Later commits change documents and run records, and move the hand-off
+checks' port reader into one file, which gave the same results on the
+release build.
 
 What is signed off
 ------------------
