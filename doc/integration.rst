@@ -30,8 +30,8 @@ netlist with supply pins        ``lionfish_cac.pg.v``
 parasitics, max and min RC      ``lionfish_cac.max.spef``, ``.min.spef``
 constraints                     ``lionfish_cac_func.sdc``,
                                 ``lionfish_cac_shift.sdc``
-timing models                   ``lionfish_cac_MODE_CORNER.lib`` for ``func``
-                                and ``shift`` at ``ss`` and ``ff``
+timing models, functional mode  ``lionfish_cac_func_ss.lib``,
+                                ``lionfish_cac_func_ff.lib``
 ==============================  =============================================
 
 - The register file cells are empty in the GDS, because the kit has no
@@ -41,12 +41,15 @@ timing models                   ``lionfish_cac_MODE_CORNER.lib`` for ``func``
   density is the chip's.
 - The platform has one RC model for extraction, so the max and min SPEF are
   the same extraction. Hold at FF was signed off on it.
+- There is no shift-mode model. Shift timing at the chip is flat, with the
+  shift constraints, because the model writer times the scan flops' data
+  pins in shift mode where flat timing does not.
 
 Placement
 ---------
 
-The block is placed in R0 or MX only as a whole: its pins are on fixed
-edges, and the stream runs from west to east.
+The pins are on fixed edges and the stream runs from west to east, so each
+instance is oriented with the demosaic stage on its west side.
 
 =========  =======  ===================================================  ======
 edge       layer    pins                                                 count
@@ -94,9 +97,9 @@ Every port register lies within 30 ps of that mean.
   models carry the insertion delay as the clock pin's latency.
 - ``cfg_clk`` is asynchronous to ``clk`` and needs no relation to it. Inside
   the block every crossing is synchronized.
-- Both clocks run through blanking. Idle power comes from the block's own
-  clock gates, so the chip must not gate ``clk`` to save power unless the
-  block has been reset or is quiet on both ports.
+- Both clocks are meant to run through blanking. Idle power comes from the
+  block's own clock gates (3.8% of full load), so gating ``clk`` outside the
+  block saves little.
 - In scan shift both clocks run at 10 ns, and ``scan_en`` is held high.
 
 Resets
@@ -142,10 +145,11 @@ ports                              budget       setup, SS     hold, FF
 =================================  ===========  ============  ===========
 
 The budgets hold with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on
-each output. ``m_axis_tready`` is the tightest port, because it decides the output
-FIFO's push and pop within the cycle, and so reaches the FIFO count, the
-credit to the sequencer and the entries' clock-gate enables. The scan ports are timed in shift
-mode with 5 ns budgets and met with more than 4 ns to spare.
+each output. ``m_axis_tready`` is the tightest port, because it decides
+the output FIFO's push and pop within the cycle, and so reaches the FIFO
+count, the credit to the sequencer and the entries' clock-gate enables. The
+scan ports are timed in shift mode with 5 ns budgets and met with more than
+4 ns to spare.
 
 Latency
 -------
@@ -213,7 +217,8 @@ Not in the block, and not checked
   involves the register files rests on their abstract and typical-only
   timing view.
 - No metal fill beyond the layout's own fill cells, and no density check.
-- DRC ran on sampled windows of the die (see the README for how many).
+- DRC ran on sampled windows of the die: 175 of its 234 windows were read
+  over eleven draws (``runs/drc_windows.rst``).
 - LVS traced the GDS's metal and vias to every pin. No device was
   extracted, because ASAP7 has no LVS deck.
 - Crosstalk and signal integrity were not analysed. Electromigration was
