@@ -15,6 +15,11 @@ its ``11_final.odb``, DEF, netlist and GDS (the same DEF checksum,
 ``50cccf9a...``) through ``FLOW_BUILD``, with ``-o`` on the final database,
 so that other work could go on in ``build/flow``.
 
+The release build of ``c6735b5`` (``runs/release_1_0.rst``) ran ``make
+handoff test-handoff`` again from its own final database in a clean clone,
+17.5 minutes: every check passed and every refusal failed as below, the SS
+model was identical byte for byte, and the comparison tables were the same.
+
 Views
 -----
 
