@@ -217,8 +217,8 @@ Not in the block, and not checked
   involves the register files rests on their abstract and typical-only
   timing view.
 - No metal fill beyond the layout's own fill cells, and no density check.
-- DRC ran on sampled windows of the die: 175 of its 234 windows were read
-  over eleven draws (``runs/drc_windows.rst``).
+- DRC ran on sampled windows of the die: 194 of its 234 windows were read
+  over 22 draws (``runs/drc_windows.rst``).
 - LVS traced the GDS's metal and vias to every pin. No device was
   extracted, because ASAP7 has no LVS deck.
 - Crosstalk and signal integrity were not analysed. Electromigration was

@@ -65,8 +65,8 @@ Weaknesses and misses
   grid almost nothing. The figure counts each register file at about 9 mW
   (its Liberty power and the specification's 3 mW added), and rests on the
   macro's abstract.
-- DRC was judged on sampled windows: 175 of the die's 234 windows
-  over eleven draws, with no rule beyond a stock block's in any of them
+- DRC was judged on sampled windows: 194 of the die's 234 windows
+  over 22 draws, with no rule beyond a stock block's in any of them
   (``runs/drc_windows.rst``).
 - LVS traced metal and vias to every pin without device extraction, since
   ASAP7 has no LVS deck. The register files have no layout.

@@ -2,7 +2,7 @@ DRC over the die
 ================
 
 Runs: ``signoff run signoff/lionfish_cac.toml --only drc --seed N -j 3``,
-each with its own ``--out``, for N = 1 to 10, and the default draw (seed 0) of
+each with its own ``--out``, for N = 1 to 21, and the default draw (seed 0) of
 the whole run of ``runs/eco_hold.rst``, all on the final GDS of the layout of
 ``daf5cf9`` (``final.gds`` ``38fa8dbb...``). The release build of
 ``runs/release_1_0.rst`` wrote a GDS identical to it byte for byte.
@@ -33,54 +33,58 @@ draws       windows read      windows left
 7           157               77
 9           170               64
 11          175               59
+14          181               53
+18          186               48
+22          194               40
 ==========  ================  ===============
 
-After eleven draws 175 of the 234 windows had been read at least once. Map of
+After 22 draws 194 of the 234 windows had been read at least once. Map of
 the die, north up, west left, ``#`` read and ``.`` not read::
 
     . . . . # # # # # # # # # # # # # #
-    . . . . . . # # # # # # # # # # # #
-    . # . # # . # # # # # # # # # # # #
+    . # . . . . # # # # # # # # # # # #
+    . # # # # . # # # # # # # # # # # #
     . # . . # # # # # # # # # # # # # #
-    . . . . . # . # # # # # # # # # # #
-    . # . . # . # # # # # # # # # # # #
-    # # # . . # # # # . # # # # # # # #
+    . . . . # # # # # # # # # # # # # #
+    # # . . # # # # # # # # # # # # # #
+    # # # . . # # # # # # # # # # # # #
     # . # # . # # # # # # # # # # # # #
-    . . . # # . # # # # # # # # # # . #
-    . . . . . . # # # # # # . # # # # #
-    . # . . . . # . # # # # # # # # # #
-    . . # . . . # # # # # # # # # # # #
-    . . # . # . # # # # # # # # # # . #
+    . . # # # . # # # # # # # # # # # #
+    . . # . # . # # # # # # # # # # # #
+    . # # # . . # # # # # # # # # # # #
+    . . # . . # # # # # # # # # # # # #
+    # . # . # # # # # # # # # # # # # #
 
-The windows left are mostly in the six west columns, over the register file
-array and its channels (53), with six more in the rest of the die. The array
-holds the fewest signal wires, so the draw reaches it least: the last four
-draws added 11 windows together. Those windows hold the register
-files' pins, the grid's straps over the array and the wires that cross it. The router's own check of the technology LEF's rules ran on the whole
-die in the sign-off's routing check, with no violation, but it does not hold
-the deck's rules. We stopped at eleven draws, between other runs, and say so:
-59 windows of the die have not been checked by the deck.
+Every window left lies in the six west columns, over the register file
+array and its channels. The array holds the fewest signal wires, so the
+draw reaches it least: the last eight draws added 13 windows together.
+Those windows hold the register files' pins, the grid's straps over the
+array and the wires that cross it.
+The router's own check of the technology LEF's rules ran on the whole die in
+the sign-off's routing check, with no violation, but it does not hold the
+deck's rules. We stopped at 22 draws, between other runs, and say so:
+40 windows of the die have not been checked by the deck.
 
-Markers of the stock rules, summed over the eleven draws (a window drawn twice
+Markers of the stock rules, summed over the 22 draws (a window drawn twice
 counts twice), none judged:
 
 =================  ========
 rule               markers
 =================  ========
-V5.M6.AUX.2        60,868
-V7.M8.AUX.2        36,500
-V2.M3.AUX.2        34,984
-M1.S.2             25,803
-LIG.S.4-5          25,149
-M8.W.2             18,288
-V6.M7.AUX.2        18,250
-V4.M5.AUX.2        18,248
-M4.S.5             11,544
-LIG.LISD.S.7       3,516
-M5.S.5             2,596
-M8.S.8             1,028
-V0.S.1             1,002
-M8.S.6             914
-M4.S.3             83
-M4.S.4             47
+V5.M6.AUX.2        121,214
+V7.M8.AUX.2        74,022
+V2.M3.AUX.2        71,162
+M1.S.2             52,284
+LIG.S.4-5          50,933
+M8.W.2             37,084
+V6.M7.AUX.2        37,011
+V4.M5.AUX.2        37,009
+M4.S.5             23,380
+LIG.LISD.S.7       5,756
+M5.S.5             5,100
+M8.S.8             2,092
+M8.S.6             1,854
+V0.S.1             1,732
+M4.S.3             172
+M4.S.4             88
 =================  ========

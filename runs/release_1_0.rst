@@ -99,7 +99,7 @@ Not checked
 -----------
 
 - DRC was judged on the 47 windows of the default draw in each run; over
-  nine draws 170 of the die's 234 windows were read (``runs/drc_windows.rst``).
+  22 draws 194 of the die's 234 windows were read (``runs/drc_windows.rst``).
 - LVS traced metal and vias without device extraction, and the register
   files are black boxes with no layout.
 - Power, IR drop and every path through a register file rest on the macro's

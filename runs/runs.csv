@@ -23,3 +23,4 @@ eco_hold,daf5cf9,eco,19.3,0,13.7,,0,19784,53222,ECO stage mends hold below +10 p
 signoff_eco,540bea8,signoff,26.7,0,12.1,,0,19784,53222,whole sign-off with --record on the ECO layout of daf5cf9 and the busy power window: 28 passed; IR 1.974% (runs/eco_hold.rst)
 drc_draws,daf5cf9,signoff,,,,,0,19784,53222,sign-off drc alone with seeds 1 to 8 and the default draw: 170 of 234 windows read; no rule beyond a stock block's (runs/drc_windows.rst)
 release_1_0,c6735b5,signoff,26.7,0,12.1,,0,19784,53222,make signoff from a clean clone (46 min) and signoff --release: both SIGNOFF PASS, 28 checks; own checks pass; make handoff passes (runs/release_1_0.rst)
+drc_draws_22,daf5cf9,signoff,,,,,0,19784,53222,sign-off drc alone with seeds 1 to 21 and the default draw: 194 of 234 windows read; the 40 left over the register file array; no rule beyond a stock block's (runs/drc_windows.rst)
