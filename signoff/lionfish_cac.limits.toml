@@ -9,8 +9,10 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw = { fakeregfile_128x64 = 3.0 }
+# POWER
+# The register file's Liberty model gives its own power, and a macro_mw here would be
+# added on top of it. Nothing is added: the goal below holds the IR analysis to at
+# least the requirements' 3 mW for each of the nine SRAMs at full rate.
 
 # CLOCKS
 [[timing.clock]]
@@ -65,3 +67,8 @@ max = 128
 [[goal]]
 figure = "die_area_um2"
 max = 21037
+
+# IR BASIS
+[[goal]]
+figure = "macro_power_mw"
+min = 27.0
