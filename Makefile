@@ -38,7 +38,7 @@ STAMP_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC)
 STAMP_pdn := flow/pdn.tcl $(FLOW_COMMON)
 STAMP_tapcell := flow/tapcell.tcl $(FLOW_COMMON)
 STAMP_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON)
-STAMP_global_place := flow/global_place.tcl $(FLOW_COMMON)
+STAMP_global_place := flow/global_place.tcl flow/spares.tcl $(FLOW_COMMON)
 STAMP_scan_stitch := flow/scan_stitch.tcl $(FLOW_COMMON)
 STAMP_place := flow/place.tcl $(FLOW_COMMON)
 STAMP_picture := flow/save_image.tcl
@@ -97,6 +97,16 @@ check-floorplan: $(FLOW_BUILD)/7_place.odb
 # The check must refuse a pin on the wrong edge.
 test-check-floorplan:
 	! python3 flow/check_floorplan.py --checks pins tests/cases/floorplan_pin_wrong_edge.def
+
+# The spare check must refuse a cluster left movable, a cluster in an SRAM halo and a region
+# without clusters.
+SPARES_WRONG = $(CHECKS)/floorplan/spares_wrong
+test-check-floorplan-spares: $(FLOW_BUILD)/7_place.odb
+	python3 checks/break_spares.py tests/cases/spares_wrong.txt $(FLOW_BUILD)/7_place.def $(SPARES_WRONG).def
+	! python3 flow/check_floorplan.py --checks spares $(SPARES_WRONG).def | tee $(SPARES_WRONG).log
+	grep -q '^FAIL spares: [0-9]* spare cells are not FIXED' $(SPARES_WRONG).log
+	grep -q '^FAIL spares: [0-9]* spare cells lie in an SRAM halo' $(SPARES_WRONG).log
+	grep -q '^FAIL spares: region interp_b holds no spare cluster' $(SPARES_WRONG).log
 
 # The placed and stitched netlist against the RTL
 equivalence-placed: $(FLOW_BUILD)/7_place.odb
@@ -340,14 +350,16 @@ cases:
 	git diff --exit-code --stat -- tests/cases
 
 # CONTINUOUS INTEGRATION
-ci: cases function place check-floorplan test-check-floorplan equivalence-placed early \
+ci: cases function place check-floorplan test-check-floorplan test-check-floorplan-spares \
+	equivalence-placed early \
 	slvt-share rf-read-slack reset-x test-slvt-share test-rf-read-slack test-reset-x
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
 		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST)
 
-.PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan equivalence-placed \
+.PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
+	test-check-floorplan-spares equivalence-placed \
 	function early signoff cases ci clean
 
 # OWN SIGN-OFF CHECKS
@@ -386,6 +398,12 @@ test-scan-flush: $(CHECK_MODELS)
 	python3 checks/cut_scan_link.py $(CHECK_NETLIST) $(CHECKS)/scan/cut/netlist.v
 	! $(call scan_flush,$(CHECKS)/scan/cut/netlist.v,$(CHECKS)/scan/cut) | tee $(CHECKS)/scan/cut.log
 	grep -q '^scan flush: FAIL chain [0-9] broken' $(CHECKS)/scan/cut.log
+
+# A spare flop put to use off the chains
+test-scan-flush-spare: $(CHECK_MODELS)
+	python3 checks/use_spare_flop.py $(CHECK_NETLIST) $(CHECKS)/scan/spare/netlist.v
+	! $(call scan_flush,$(CHECKS)/scan/spare/netlist.v,$(CHECKS)/scan/spare) | tee $(CHECKS)/scan/spare.log
+	grep -q '^scan flush: FAIL the chains hold [0-9]* flops, the netlist has [0-9]* scan flops' $(CHECKS)/scan/spare.log
 
 slvt-share:
 	mkdir -p $(CHECKS)
@@ -467,7 +485,7 @@ reset-x-final: $(CHECK_MODELS) $(FLOW_BUILD)/final.v
 
 checks: scan-flush slvt-share idle-ratio rf-read-slack reset-x
 
-test-checks: test-scan-flush test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
+test-checks: test-scan-flush test-scan-flush-spare test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
 
-.PHONY: checks test-checks scan-flush test-scan-flush slvt-share test-slvt-share idle-ratio test-idle-ratio \
+.PHONY: checks test-checks scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
 	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x

@@ -29,10 +29,44 @@ for path in [args.netlist, args.cells, *args.macro]:
         fail(f"missing {path}")
 
 # SCAN FLOPS IN THE NETLIST
+# An unused spare flop has its clock on a tie cell and no load on its output, so it joins no chain.
 netlist = args.netlist.read_text()
-scan_flops = len(re.findall(r"^\s*SDF\w+\s", netlist, re.M))
+cells = []
+references = {}
+for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, re.M | re.S):
+    pins = {}
+    for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
+        expression = re.sub(r"\d*'[bdho][\da-fxz_]+", "", expression, flags=re.I)
+        nets = re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", expression)
+        pins[pin] = nets[0] if len(nets) == 1 else None
+        for net in nets:
+            references[net] = references.get(net, 0) + 1
+    cells.append((match.group(1), pins))
+for left, right in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", netlist, re.M):
+    for net in (left, right):
+        references[net] = references.get(net, 0) + 1
+ports = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[[^]]*\]\s*)?(\\\S+|\w+)", netlist, re.M))
+tie_nets = {net for cell, pins in cells if re.match(r"TIE(HI|LO)", cell) for net in pins.values() if net}
+
+
+def unloaded(net):
+    return net is None or (references.get(net, 0) <= 1 and re.sub(r"\[\d+\]$", "", net) not in ports)
+
+
+scan_flops = 0
+spare_flops = 0
+for cell, pins in cells:
+    if not cell.startswith("SDF"):
+        continue
+    if pins.get("CLK") in tie_nets and all(unloaded(pins.get(pin)) for pin in ("Q", "QN")):
+        spare_flops += 1
+    else:
+        scan_flops += 1
 if scan_flops == 0:
     fail("no scan flop in the netlist")
+if scan_flops + spare_flops != len(re.findall(r"^\s*SDF\w+\s", netlist, re.M)):
+    fail("scan flop instances that could not be parsed")
+print(f"scan flush: {scan_flops} scan flops, {spare_flops} unused spare flops left out")
 
 # BUILD
 args.out.mkdir(parents=True, exist_ok=True)

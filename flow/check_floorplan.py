@@ -4,10 +4,14 @@ import fnmatch
 import os
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
-CHECKS = ["utilization", "keepouts", "pins", "srams", "chains", "layers"]
+CHECKS = ["utilization", "keepouts", "pins", "srams", "chains", "layers", "spares"]
 SRAM_ORIENTATIONS = {"FN", "S"}  # MY, and MY turned by 180 degrees (MX)
+SPARE_SHARE = (0.015, 0.020)  # of the placed standard cells
+TIE_KINDS = {"CORE TIEHIGH", "CORE TIELOW"}
+STANDARD_KINDS = {"CORE"} | TIE_KINDS
 
 
 # SETTINGS
@@ -35,7 +39,21 @@ def read_settings(path):
         "pin_plan": pins,
         "regions": regions,
         "chains": {"clk": int(values["scan_chains_clk"]), "cfg_clk": int(values["scan_chains_cfg"])},
+        "macro_halo": float(values["macro_halo"]),
+        "spares": None,
     }
+
+    # Spare cells, where the settings plan them
+    names = ("spare_cluster", "spare_tie_high", "spare_tie_low", "spare_pin_keepout")
+    if all(name in values for name in names):
+        cells = values["spare_cluster"].strip("{}").split()
+        suffix = values.get("spare_suffix", "")
+        settings["spares"] = {
+            "cells": [c if c.endswith(suffix) else c + suffix for c in cells],
+            "tie_high": values["spare_tie_high"],
+            "tie_low": values["spare_tie_low"],
+            "pin_keepout": float(values["spare_pin_keepout"]),
+        }
     return settings
 
 
@@ -51,9 +69,10 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "kind": "", "pins": {}}
             elif name and words[0] == "CLASS" and pin is None:
                 masters[name]["class"] = words[1]
+                masters[name]["kind"] = " ".join(w for w in words[1:] if w != ";")
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -65,6 +84,12 @@ def read_lef(paths):
             elif name and words[0] == "END" and words[1:2] == [name]:
                 name = None
     return masters
+
+
+def lef_files():
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
+    return [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")] + \
+        [platform / "fakeregfile_128x64.lef"]
 
 
 # DEF
@@ -112,11 +137,12 @@ def read_def(path):
 
     for statement in def_statements(text, "COMPONENTS") or []:
         words = statement.split()
-        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", statement)
         design["components"][words[1]] = {
             "master": words[2],
-            "at": (int(place.group(1)), int(place.group(2))) if place else None,
-            "orient": place.group(3) if place else None,
+            "at": (int(place.group(2)), int(place.group(3))) if place else None,
+            "orient": place.group(4) if place else None,
+            "status": place.group(1) if place else None,
         }
 
     nets = def_statements(text, "NETS")
@@ -159,6 +185,10 @@ def area(box, units):
 
 def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def plain(name):
+    return name.replace("\\", "")
 
 
 def layer_number(name):
@@ -273,9 +303,7 @@ def check_srams(design, masters):
     return errors if placed else ["no SRAMs"]
 
 
-def check_chains(design, masters, settings):
-    if design["nets"] is None:
-        return ["no nets"]
+def connectivity(design, masters):
     components = design["components"]
     pin_net = {}
     net_loads = {}
@@ -292,6 +320,14 @@ def check_chains(design, masters, settings):
                 net_drivers.setdefault(net, []).append((owner, pin))
             else:
                 net_loads.setdefault(net, []).append((owner, pin))
+    return pin_net, net_drivers, net_loads
+
+
+def check_chains(design, masters, settings):
+    if design["nets"] is None:
+        return ["no nets"]
+    components = design["components"]
+    pin_net, net_drivers, net_loads = connectivity(design, masters)
 
     def clock_of(owner):
         net = pin_net.get((owner, "CLK"))
@@ -381,6 +417,189 @@ def check_layers(design, settings):
     return errors
 
 
+def cell_box(component, masters, units):
+    width, height = masters[component["master"]]["size"]
+    x, y = component["at"]
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def centre(names, components, masters, units):
+    boxes = [cell_box(components[name], masters, units) for name in names]
+    return (sum(b[0] + b[2] for b in boxes) / 2 / len(boxes), sum(b[1] + b[3] for b in boxes) / 2 / len(boxes))
+
+
+def inside(box, point):
+    return box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3]
+
+
+def gap(first, second):
+    dx = max(first[0] - second[2], second[0] - first[2], 0)
+    dy = max(first[1] - second[3], second[1] - first[3], 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def find_spares(design, masters):
+    components = design["components"]
+    pin_net, net_drivers, net_loads = connectivity(design, masters)
+
+    def kind(name):
+        return masters[components[name]["master"]]["kind"]
+
+    # Ties
+    tie_of_net = {}
+    for net, drivers in net_drivers.items():
+        for owner, _ in drivers:
+            if owner != "PIN" and kind(owner) in TIE_KINDS:
+                tie_of_net[net] = owner
+
+    # Gates and flops with every input tied and no load
+    spares = {}
+    for name, component in components.items():
+        if kind(name) != "CORE":
+            continue
+        pins = masters[component["master"]]["pins"]
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        ties = {tie_of_net.get(pin_net.get((name, pin))) for pin in inputs}
+        if not inputs or None in ties:
+            continue
+        if any(net_loads.get(pin_net.get((name, pin))) for pin in outputs):
+            continue
+        spares[name] = ties
+
+    # Clusters, joined by their tie cells
+    parent = {}
+
+    def root(node):
+        while parent.setdefault(node, node) != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for name, ties in spares.items():
+        for tie in ties:
+            parent[root(name)] = root(tie)
+    groups = {}
+    for name in spares:
+        groups.setdefault(root(name), []).append(name)
+
+    # A cluster whose gates are each tied to one level falls into a high and a
+    # low half that share no tie cell. Halves are paired, nearest first.
+    halves = {"CORE TIEHIGH": [], "CORE TIELOW": []}
+    for key, members in groups.items():
+        levels = {kind(tie) for name in members for tie in spares[name]}
+        if len(levels) == 1:
+            halves[levels.pop()].append((key, centre(members, components, masters, design["units"])))
+    pairs = sorted((abs(high[0] - low[0]) + abs(high[1] - low[1]), high_key, low_key)
+                   for high_key, high in halves["CORE TIEHIGH"] for low_key, low in halves["CORE TIELOW"])
+    paired = set()
+    for _, high, low in pairs:
+        if high not in paired and low not in paired:
+            paired |= {high, low}
+            groups[high] += groups.pop(low)
+
+    # A tie cell that also drives a cell in service is not the cluster's own.
+    net_of_tie = {tie: net for net, tie in tie_of_net.items()}
+    clusters = []
+    for members in groups.values():
+        ties = sorted({tie for name in members for tie in spares[name]})
+        own = [tie for tie in ties if all(owner in spares for owner, _ in net_loads[net_of_tie[tie]])]
+        clusters.append({"cells": sorted(members) + own, "shared_ties": [t for t in ties if t not in own]})
+    return clusters
+
+
+def check_spares(design, masters, settings):
+    plan = settings["spares"]
+    if plan is None:
+        return ["the settings have no spare_cluster, spare_tie_high, spare_tie_low or spare_pin_keepout"]
+    if design["nets"] is None or design["regions"] is None:
+        return ["no nets or no regions"]
+    components = design["components"]
+    units = design["units"]
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
+    if unknown:
+        return ["masters not in the LEFs: " + " ".join(unknown[:5])]
+    clusters = find_spares(design, masters)
+    errors = []
+
+    # Share
+    standard = [name for name, component in components.items()
+                if component["at"] and masters[component["master"]]["kind"] in STANDARD_KINDS]
+    spare_cells = [name for cluster in clusters for name in cluster["cells"]]
+    share = len(spare_cells) / max(len(standard), 1)
+    low, high = SPARE_SHARE
+    print(f"spares: {len(clusters)} clusters, {len(spare_cells)} spare cells, {100 * share:.2f}% of "
+          f"{len(standard)} placed standard cells (planned {100 * low:.1f}% to {100 * high:.1f}%)")
+    if not low <= share <= high:
+        errors.append(f"spare share {100 * share:.2f}% is outside {100 * low:.1f}% to {100 * high:.1f}%")
+
+    # Status
+    loose = [name for name in spare_cells if components[name]["status"] != "FIXED"]
+    if loose:
+        errors.append(f"{len(loose)} spare cells are not FIXED, {plain(loose[0])} among them")
+
+    # Mix
+    planned = Counter(plan["cells"] + [plan["tie_high"], plan["tie_low"]])
+    wrong = []
+    for cluster in clusters:
+        found = Counter(components[name]["master"] for name in cluster["cells"])
+        if found != planned:
+            missing = " ".join(sorted((planned - found).elements())) or "nothing"
+            extra = " ".join(sorted((found - planned).elements())) or "nothing"
+            shared = ", shares a tie cell in service" if cluster["shared_ties"] else ""
+            wrong.append(f"cluster of {plain(cluster['cells'][0])} lacks {missing}, has extra {extra}{shared}")
+    for line in wrong[:5]:
+        print(f"  {line}")
+    if wrong:
+        errors.append(f"{len(wrong)} of {len(clusters)} clusters differ from the planned mix of "
+                      f"{sum(planned.values())} cells")
+
+    # SRAM halo and pin keep-out
+    halo = round(settings["macro_halo"] * units)
+    halos = [(name, (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)) for name, _, box in srams(design, masters)]
+    pins = [(name, pin["box"]) for name, pin in design["pins"].items() if pin["box"]]
+    keepout = plan["pin_keepout"] * units
+    in_halo = []
+    near_pin = []
+    for name in spare_cells:
+        box = cell_box(components[name], masters, units)
+        in_halo += [(name, sram) for sram, grown in halos
+                    if box[0] < grown[2] and grown[0] < box[2] and box[1] < grown[3] and grown[1] < box[3]]
+        near_pin += [(name, pin, gap(box, shape) / units) for pin, shape in pins if gap(box, shape) < keepout]
+    if in_halo:
+        errors.append(f"{len({n for n, _ in in_halo})} spare cells lie in an SRAM halo, "
+                      f"{plain(in_halo[0][0])} at {plain(in_halo[0][1])}")
+    if near_pin:
+        name, pin, distance = min(near_pin, key=lambda item: item[2])
+        errors.append(f"{len({n for n, _, _ in near_pin})} spare cells lie within {plan['pin_keepout']:g} um "
+                      f"of a signal pin, {plain(name)} at {distance:.2f} um from {plain(pin)}")
+
+    # Regions
+    def region_of(point):
+        return next((region for region, boxes in design["regions"].items()
+                     if any(inside(box, point) for box in boxes)), "outside regions")
+
+    cells_in = {}
+    for name in standard:
+        region = region_of(centre([name], components, masters, units))
+        cells_in[region] = cells_in.get(region, 0) + 1
+    clusters_in = {}
+    for cluster in clusters:
+        region = region_of(centre(cluster["cells"], components, masters, units))
+        clusters_in[region] = clusters_in.get(region, 0) + 1
+    names = list(dict.fromkeys(settings["regions"] + list(design["regions"]) + ["outside regions"]))
+    print(f"  {'region':16} {'clusters':>8} {'cells':>7} {'cells/cluster':>13}")
+    for region in names:
+        count = clusters_in.get(region, 0)
+        cells = cells_in.get(region, 0)
+        ratio = f"{cells / count:.0f}" if count else "-"
+        print(f"  {region:16} {count:8} {cells:7} {ratio:>13}")
+    for region in settings["regions"]:
+        if not clusters_in.get(region):
+            errors.append(f"region {region} holds no spare cluster")
+    return errors
+
+
 # MAIN
 def main():
     root = Path(__file__).resolve().parent
@@ -397,9 +616,7 @@ def main():
     settings = read_settings(args.settings)
     if "FLOW_HOME" not in os.environ:
         parser.error("FLOW_HOME is not set, so the cell LEFs cannot be found")
-    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lef"
-    lefs = [platform / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
-    lefs.append(platform / "fakeregfile_128x64.lef")
+    lefs = lef_files()
     missing = [str(p) for p in lefs if not p.exists()]
     if missing:
         parser.error("missing LEF: " + " ".join(missing))
@@ -419,8 +636,10 @@ def main():
             errors = check_srams(design, masters)
         elif check == "chains":
             errors = check_chains(design, masters, settings)
-        else:
+        elif check == "layers":
             errors = check_layers(design, settings)
+        else:
+            errors = check_spares(design, masters, settings)
         for error in errors:
             print(f"FAIL {check}: {error}")
         if errors:

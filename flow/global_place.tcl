@@ -5,6 +5,7 @@ load_stage 4_scan_swap
 set block [ord::get_db_block]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing_adjustment
+source [file join [file dirname [info script]] spares.tcl]
 
 # PLACEMENT
 # A first pass without the pins gives place_pins the cells' locations; the

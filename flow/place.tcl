@@ -45,9 +45,11 @@ foreach net {VDD VSS} {
 # CHECKS
 # An endpoint may lack a clocked path only where every path into it starts at
 # an input that the SDC bounds by set_max_delay (the resets, and the scan
-# inputs in functional mode).
+# inputs in functional mode). Unused spare flops, whose clock is tied off,
+# are left out too.
 check_setup -verbose -unconstrained_endpoints > $flow_dir/place_check_setup.rpt
 set unconstrained {}
+set spare_endpoints 0
 set report [open $flow_dir/place_check_setup.rpt r]
 foreach line [split [read $report] "\n"] {
   set name [string trim $line]
@@ -57,6 +59,11 @@ foreach line [split [read $report] "\n"] {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     lappend unconstrained $name
+    continue
+  }
+  set clock_pin [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+  if {$clock_pin ne "NULL" && [tie_driven [$clock_pin getNet]]} {
+    incr spare_endpoints
     continue
   }
   foreach start [get_fanin -to $pin -startpoints_only -flat] {
@@ -105,7 +112,7 @@ foreach inst [$block getInsts] {
   }
   lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-puts "checks: no unconstrained endpoint, [llength $macro_boxes] macros legal"
+puts "checks: no unconstrained endpoint ($spare_endpoints on unused spare flops), [llength $macro_boxes] macros legal"
 
 # RF_READ GROUP
 # Tap data registers are the window registers fed by other window

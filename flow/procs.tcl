@@ -96,6 +96,21 @@ proc plain_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
+# A net that a tie cell drives: its driver's cell has no signal input.
+proc tie_driven {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    foreach mterm [[[$iterm getInst] getMaster] getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+        return 0
+      }
+    }
+    return 1
+  }
+  return 0
+}
+
 proc name_unit {name} {
   foreach {unit patterns} $::unit_patterns {
     foreach pattern $patterns {

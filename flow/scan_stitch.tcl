@@ -66,11 +66,17 @@ proc clock_root {net} {
   return $root
 }
 
+# A flop whose clock is tied off is an unused spare and joins no chain.
 set scan_cells {}
 set domain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} { continue }
+  if {[tie_driven [[$inst findITerm CLK] getNet]]} {
+    incr spare_flops
+    continue
+  }
   set root [clock_root [[$inst findITerm CLK] getNet]]
   lappend scan_cells $inst
   dict set domain [$inst getName] $root
@@ -79,6 +85,7 @@ foreach inst [$block getInsts] {
 foreach {root count} $domain_count {
   puts "scan flops on '$root': $count"
 }
+puts "spare flops left out: $spare_flops"
 foreach root [dict keys $domain_count] {
   if {$root ni {clk cfg_clk}} {
     puts "Error: scan flops on an unknown clock '$root'"

@@ -109,6 +109,17 @@ set scan_enable_fanout 24
 set scan_enable_least 4
 set scan_enable_bin 12.0
 
+# SPARES
+# Clusters for metal-only fixes, with their own tie cells
+set spare_cluster {INVx2 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1 SDFHx1 SDFHx1}
+set spare_suffix _ASAP7_75t_L
+set spare_tie_high TIEHIx1_ASAP7_75t_L
+set spare_tie_low TIELOx1_ASAP7_75t_L
+set spare_share 0.0175
+set spare_cell_growth 1.24 ;# netlist to final cells in release 1.0
+set spare_pin_keepout 4.0
+set spare_cluster_span 4.5
+
 # PLACEMENT
 set place_density 0.62
 set ocv_derate 0.05
