@@ -169,3 +169,76 @@ Second reading
        is accepted.
      - ``malformed`` (127-beat last row followed by a frame start, and the
        other malformed rows of the interface document)
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to the same RTL and is laid out again. Its
+plan was read against the requirements, the locked limits and the released
+project before the work, and five faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The chip holds three instances, and in a hierarchy the IR limit is
+       shared between the levels. With the block's own drop at 1.97% of
+       the 2%, the chip's grid and package would have nothing left.
+     - high
+     - The 2% is this block's limit, the project's only level, on its own
+       static drop from its M9 supply pins to the cells, as sign-off
+       measures it. The integration notes give the drop per rail and the
+       current that each M9 pin must be given.
+     - sign-off ir on the 1.0 layout with the old and new limits (run
+       record of the IR basis); the integration notes' IR table, from the
+       1.1 sign-off run
+   * - E2
+     - With nothing added to the register file's Liberty power, a
+       configuration that takes power over the whole workload run counts
+       about 2.2 mW per instance, under the specification's 3 mW, and the
+       IR check still passes.
+     - high
+     - A locked goal holds ``macro_power_mw`` to at least 27 mW. The busy
+       window of the sustained run gives about 53.6 mW.
+     - sign-off goals on the 1.0 layout with the new limits (PASS, 53.6 mW)
+       and with the whole-run window (FAIL, 19.7 mW)
+   * - E3
+     - Clusters placed before global placement rerun placement, the clock
+       tree, routing and the hold stage, so no cell of 1.0 stays in place
+       and a frozen check against 1.0 fails on nearly every cell.
+     - medium
+     - Release 1.1 is a new base-layer release with a whole sign-off run and
+       a new record. Metal-only changes start from 1.1's final database.
+     - the whole ``--record`` run of 1.1 and the release run from a clean
+       checkout (release 1.1 run record)
+   * - E4
+     - An ECO started from the routed stage lacks the released hold buffers
+       and fill, so a frozen check against the release fails even for an
+       empty change, and FF hold falls back. The hold repair of that stage
+       also adds and moves cells, which a metal-only change cannot.
+     - high
+     - The metal-only stage starts from the released final database, takes
+       its change as patches applied to copies of the RTL and testbench,
+       mends hold and slew only with spare buffers, and has its own
+       sign-off configuration with ``[frozen]`` against the released final
+       layout (base layers, pins, outline).
+     - the ECO trial on a copy (frozen, equivalence, bench and timing
+       results in its run record)
+   * - E5
+     - The scan flush counts every scan flop, and a rule that exempts spares
+       by their ``spare_`` prefix would still exempt a spare flop that an
+       ECO puts to use, since it keeps its name. Left off the chains, it
+       would break full scan and nothing would fail.
+     - high
+     - Checks tell a spare by its connections (inputs on tie cells, clock
+       on a tie cell, no load), never by name. A spare flop put to use is
+       stitched into a chain of its clock with ``scan_en``.
+     - the scan flush on the 1.1 netlist (unused spare flops left out by
+       connection); ``make test-scan-flush-spare`` (one spare flop put to
+       use off the chains, refused)

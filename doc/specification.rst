@@ -439,6 +439,10 @@ trial placement, and frozen at RTL freeze. From west to east:
 
 ``clk``, ``rst_n`` and the scan ports are on the south edge (M5).
 
+Spare cells for metal-only changes stand in clusters of 16 on a grid over
+every region, about 1.75% of the cells, placed and fixed before global
+placement. The integration notes give their mix and places.
+
 Main sizes
 ~~~~~~~~~~
 
@@ -480,8 +484,16 @@ SLVT share                 at most 25% of cells                           own sc
 idle ratio                 idle over workload standard-cell power, 15%    own script
 latency                    (R + 1) x 128 + 14 cycles for every R          testbench assertion
 throughput                 ``FIGURE row_cycles`` at most 128               testbench, workload run
-IR drop                    2% per rail, 3 mW per SRAM                     sign-off
+IR drop                    2% per rail, SRAMs at least 27 mW             sign-off
 =========================  =============================================  ==========================
 
 The root gate's enable is launched from flops one cycle earlier, and we
 budget 250 ps of clock insertion delay, both out of the 943 ps period.
+
+The IR limit of 2% is this block's own limit, since the block is the
+project's only level. It covers the static drop from the block's M9 supply
+pins to the cells, as sign-off measures it with ideal supplies at those pins,
+at full load. The chip's grid, bumps and package above the pins are not part
+of it. The analysis must hold the register files' power at no less than the
+requirements' 3 mW each (27 mW for the nine). Their Liberty model gives that
+power, and nothing is added on top of it.

@@ -24,3 +24,7 @@ signoff_eco,540bea8,signoff,26.7,0,12.1,,0,19784,53222,whole sign-off with --rec
 drc_draws,daf5cf9,signoff,,,,,0,19784,53222,sign-off drc alone with seeds 1 to 8 and the default draw: 170 of 234 windows read; no rule beyond a stock block's (runs/drc_windows.rst)
 release_1_0,c6735b5,signoff,26.7,0,12.1,,0,19784,53222,make signoff from a clean clone (46 min) and signoff --release: both SIGNOFF PASS, 28 checks; own checks pass; make handoff passes (runs/release_1_0.rst)
 drc_draws_22,daf5cf9,signoff,,,,,0,19784,53222,sign-off drc alone with seeds 1 to 21 and the default draw: 194 of 234 windows read; the 40 left over the register file array; no rule beyond a stock block's (runs/drc_windows.rst)
+ir_basis_1_0,5ac2730,signoff,,,,,,19784,53222,power ir goals on the 1.0 layout: register files 80.6 mW with the old limits and 53.6 mW with the new; worst drop 1.97% in both; whole-run window fails macro_power_mw at 19.7 mW (runs/ir_basis.rst)
+layout_1_1_first,b8b233b,signoff,19.2,0,12.1,,0,19784,52831,first layout with spare clusters (keep-out from the die edge): sign-off slack and electrical only (runs/layout_1_1.rst)
+signoff_1_1,b8b233b,signoff,33.0,0,12.1,,0,19784,52417,whole sign-off with --record on the 1.1 layout: 28 passed; 928 spare cells; IR 1.99%; own checks pass (runs/layout_1_1.rst)
+grid_trial_1_1,b8b233b,signoff,22.7,0,12.0,,,19784,52356,first M9 pair 1 um into the long stretches beside the array in a separate build: IR 1.69% but setup +22.7 ps; not taken (runs/layout_1_1.rst)
