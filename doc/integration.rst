@@ -17,8 +17,8 @@ Views
 -----
 
 ``make handoff`` builds the views from the final database into
-``build/handoff``. The runs record ``runs/handoff_views.rst`` gives how each
-view is made and checked.
+``build/handoff``. The run record "Hand-off views" gives how each view is
+made and checked.
 
 ==============================  =============================================
 view                            file
@@ -55,7 +55,7 @@ instance is oriented with the demosaic stage on its west side.
 edge       layer    pins                                                 count
 =========  =======  ===================================================  ======
 west       M4       ``s_axis_*``, y from 0.73 to 121.60 um               69
-east       M4       ``m_axis_*``, y from 6.59 to 115.64 um               69
+east       M4       ``m_axis_*``, y from 4.86 to 119.29 um               69
 north      M5       ``cfg_clk``, ``cfg_rst_n``, ``cfg_sdi``,             5
                     ``cfg_load``, ``cfg_sdo``
 south      M5       ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,   19
@@ -83,8 +83,8 @@ Clocks
 =============  ========  ==========================  ===========================
 clock          period    insertion delay, SS         insertion delay, FF
 =============  ========  ==========================  ===========================
-``clk``        943 ps    233.8 ps, skew 23.7 ps      152.9 ps, skew 17.1 ps
-``cfg_clk``    10 ns     148.7 ps, skew 3.8 ps       99.0 ps, skew 5.9 ps
+``clk``        943 ps    239.7 ps, skew 20.4 ps      156.2 ps, skew 15.8 ps
+``cfg_clk``    10 ns     162.4 ps, skew 7.3 ps       109.2 ps, skew 8.4 ps
 =============  ========  ==========================  ===========================
 
 The insertion delay is the mean arrival at the block's registers from the
@@ -98,7 +98,7 @@ Every port register lies within 30 ps of that mean.
 - ``cfg_clk`` is asynchronous to ``clk`` and needs no relation to it. Inside
   the block every crossing is synchronized.
 - Both clocks are meant to run through blanking. Idle power comes from the
-  block's own clock gates (3.8% of full load), so gating ``clk`` outside the
+  block's own clock gates (3.5% of full load), so gating ``clk`` outside the
   block saves little.
 - In scan shift both clocks run at 10 ns, and ``scan_en`` is held high.
 
@@ -129,19 +129,19 @@ The stream ports' budgets are the specification's, taken from the mean
 clock arrival at the block's registers; the stand-alone constraints give them
 as numbers against the clock pin. The slack is the worst of each group in
 flat timing of the final layout with the hand-off parasitics, setup at SS
-and hold at FF (``make handoff``, ``runs/handoff_views.rst``).
+and hold at FF (``make handoff``, run record "Hand-off views").
 
 =================================  ===========  ============  ===========
 ports                              budget       setup, SS     hold, FF
 =================================  ===========  ============  ===========
-``s_axis_tdata``, ``tuser``,       in 424 ps    +118.4 ps     +16.3 ps
+``s_axis_tdata``, ``tuser``,       in 424 ps    +172.9 ps     +19.6 ps
 ``tlast``, ``tvalid``
-``m_axis_tready``                  in 424 ps    +28.8 ps      +32.1 ps
-``m_axis_tdata``, ``tuser``,       out 377 ps   +285.9 ps     +51.3 ps
+``m_axis_tready``                  in 424 ps    +47.4 ps      +22.1 ps
+``m_axis_tdata``, ``tuser``,       out 377 ps   +303.3 ps     +49.9 ps
 ``tlast``, ``tvalid``,
 ``s_axis_tready``
-``cfg_sdi``, ``cfg_load``          in 5 ns      +4,386 ps     +32.1 ps
-``cfg_sdo``                        out 5 ns     +4,709 ps     +105.5 ps
+``cfg_sdi``, ``cfg_load``          in 5 ns      +4,211 ps     +34.4 ps
+``cfg_sdo``                        out 5 ns     +4,620 ps     +135.2 ps
 =================================  ===========  ============  ===========
 
 The budgets hold with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on
@@ -178,37 +178,121 @@ Power
 =====================================  ========  ===============================
 figure                                 power     source
 =====================================  ========  ===============================
-full load, standard cells              13.8 mW   sign-off power, TT
-full load, register files (estimate)   80.6 mW   sign-off power, TT
-full load, total (estimate)            94.4 mW   sign-off power, TT
-full load, standard cells              13.4 mW   idle-ratio check, TT
-idle, standard cells                   0.50 mW   idle-ratio check, TT (3.8%)
+full load, standard cells              14.1 mW   sign-off power, TT
+full load, register files (estimate)   53.6 mW   sign-off power, TT
+full load, total (estimate)            67.7 mW   sign-off power, TT
+full load, standard cells              13.7 mW   idle-ratio check, TT
+idle, standard cells                   0.48 mW   idle-ratio check, TT (3.5%)
 =====================================  ========  ===============================
 
 Full load is the sustained stretch of the workload run, two frames at two
 pixels per clock. Idle is the stream stalled with ``cfg_clk`` running.
-The register files' figure is an estimate: it is the macro's Liberty power
-with the specification's 3 mW per instance added on top, about 9 mW each at
-full rate, and the macro has a typical view only.
+The register files' figure is the macro's Liberty power, about 6 mW each at
+full rate, and an estimate, since the macro has a typical view only. The
+specification asks the analysis to hold at least 3 mW for each.
 
 IR drop
 -------
 
-The block's own static drop at full load is 1.97% of the supply (13.8 mV)
-on the worst rail, against the specification's 2% for the whole path from
-bump to cell. It was taken with ideal supplies at the M9 straps. Since the
-drops add, the block leaves the chip's grid, bumps and package about 0.2 mV
-at each instance's straps, which no real grid can meet. This is the first
-item to settle with the chip team: either the block's share of the 2% is
-set explicitly, or the register file power is settled first.
+The specification's 2% is this block's own limit: the static drop from its
+M9 supply pins to the cells at full load, with ideal supplies at the pins,
+as sign-off measures it. The chip's grid, bumps and package above the pins
+are not part of it and need a budget of their own, which the chip team sets.
 
-The worst drop lies on the VSS rails of the rows just east of the north
-register file column, and most of the current is the register files'. The
-sign-off counts each register file at about 9 mW at full rate: 6 mW from the
-macro's Liberty model and the specification's 3 mW added on top. Counted at
-the specification's 3 mW alone, the block's share would be smaller, but that
-was not measured, and both figures are estimates while the macro has no
-layout and a typical view only.
+=====  ================  =================================================
+rail   worst drop        where
+=====  ================  =================================================
+VSS    13.9 mV (1.99%)   (58.91, 75.60) um, a buffer of the register
+                         files' clock at the west end of a row beside the
+                         array
+VDD    10.8 mV (1.55%)   (58.91, 40.23) um, another buffer of the same
+                         clock, at the same kind of place
+=====  ================  =================================================
+
+These buffers drive the register files' clock pins and draw their current
+through the rails from the nearest M9 pair, 6 to 10 um away. Everywhere else
+the drop is lower. The block draws 96.7 mA from each rail at full load
+(estimate). The chip must deliver this current to the twelve M9 pins of each
+rail of every instance, as below, with its own drop on top of the block's.
+
+==============  ===========  ===========  =====================================
+M9 pair, x um   VDD, mA      VSS, mA      feeds
+==============  ===========  ===========  =====================================
+7.2             1.96         2.01         input strip
+18.4            25.82        25.88        register file column 1 and its rows
+26.9            0.59         0.56         column channel
+35.3            25.78        25.80        register file column 2 and its rows
+43.8            0.71         0.68         column channel
+52.2            25.70        25.67        register file column 3 and its rows
+67.2            2.45         2.70         window, west
+85.9            2.13         2.14         window
+104.6           2.32         2.38         window
+123.3           2.29         2.23         window, east
+142.0           2.80         3.01         interpolators
+160.7           4.17         3.67         fringe stage, output FIFO
+total           96.74        96.74
+==============  ===========  ===========  =====================================
+
+Each pair is a VDD strap and a VSS strap 1.6 um wide, 1.04 um apart, over
+the full height of the block. The three pairs over the register file columns
+carry the register files' current, about four fifths of the total.
+
+Spare cells
+-----------
+
+The block holds 58 clusters of spare cells for metal-only changes after
+release, 928 cells or 1.77% of its 52,417 standard cells. Each cluster holds
+16 LVT cells in two rows:
+
+=====================  =======  ===========================================
+cell                   count    use
+=====================  =======  ===========================================
+``INVx2``              2        inversion, a small delay
+``BUFx2``, ``BUFx4``   1 each   hold and slew repair, a new branch
+``NAND2x1``            2        logic
+``NOR2x1``             2        logic
+``AOI22x1``            1        logic, or a 2:1 select with an inverter
+``OAI22x1``            1        logic
+``XOR2x1``             1        compare, parity
+``AO22x1``             1        2:1 select
+``SDFHx1``             2        scan flop without reset, output QN only
+``TIEHIx1``            1        ties of the cluster
+``TIELOx1``            1        ties of the cluster
+=====================  =======  ===========================================
+
+The inputs of the NAND, AOI and OAI gates are tied to the cluster's
+tie-high cell and all other inputs to its tie-low cell, so every spare
+output rests at a known level and drives nothing. A flop's clock, scan
+enable, data and scan input are tied low. The cells are fixed, have the
+prefix ``spare_`` and are not on any scan chain. Our checks tell a spare
+from a working cell by its connections, so a spare put to use is held to
+every rule of a working cell.
+
+Each floorplan region gets clusters in proportion to its cells, on a grid
+over the region kept 4 um clear of the pin shapes, so they are closest
+where the logic is densest. None lies in the register files' halo.
+
+=================  ========  =========  ====================
+region             clusters  cells      cells per cluster
+=================  ========  =========  ====================
+window, R half     10        8,584      858
+window, B half     11        8,954      814
+north band         16        12,869     804
+ring               8         7,233      904
+R interpolators    3         2,328      776
+B interpolators    3         2,373      791
+east column        6         4,800      800
+input strip        1         908        908
+=================  ========  =========  ====================
+
+A change after release is made on the released final database and never by
+a new placement. It comes as patches to copies of the RTL and the testbench,
+and a script that takes the nearest free spares, frees their inputs from the
+ties and wires them on metal and vias only. A spare flop put to use gets the
+clock of its new neighbours, ``scan_en`` on its scan enable and a place in a
+scan chain of that clock. Hold and slew misses after the change are mended
+with spare buffers only. The change is signed off by its own configuration,
+which keeps the released base layers, pins and outline frozen.
 
 Not in the block, and not checked
 ---------------------------------
@@ -217,8 +301,11 @@ Not in the block, and not checked
   involves the register files rests on their abstract and typical-only
   timing view.
 - No metal fill beyond the layout's own fill cells, and no density check.
-- DRC ran on sampled windows of the die: 194 of its 234 windows were read
-  over 22 draws (``runs/drc_windows.rst``).
+- DRC ran on sampled windows of the die (run record "DRC over the die").
+- In shift mode the stand-alone constraints time ``s_axis_tvalid`` 2.3 ps
+  more pessimistically than sign-off's constraints, against the 2 ps that
+  the hand-off check allows, so that check fails on this one port. The cause
+  was not found. Every other port matches within 0.5 ps.
 - LVS traced the GDS's metal and vias to every pin. No device was
   extracted, because ASAP7 has no LVS deck.
 - Crosstalk and signal integrity were not analysed. Electromigration was
