@@ -85,3 +85,10 @@ equivalence-scan: $(SYNTH_NETLIST)
 HANDOFF_THREADS := 4
 pnr_handoff = mkdir -p $(2) && $(4) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(2) \
 	$(PNR) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
+
+# METAL-ONLY ECO
+# The patched RTL in a folder of its own: $(call eco_synth,RTL_DIR,OUT_DIR)
+eco_synth = mkdir -p $(2) && $(SYNTH) tools/synth.tcl -rtl $(1) -out $(2) 2>&1 | tee $(2)/synth.log
+
+# The ECO stage on 8 threads with its log in the ECO's folder: $(call pnr_eco,SCRIPT,DIR,LOG)
+pnr_eco = mkdir -p $(2) && $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
