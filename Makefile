@@ -489,3 +489,74 @@ test-checks: test-scan-flush test-scan-flush-spare test-slvt-share test-idle-rat
 
 .PHONY: checks test-checks scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
 	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x
+
+# METAL-ONLY ECO
+# A change after release is a folder of patches to rtl/ and tb/ (for patch -p1), a script map.tcl
+# that wires it onto the spare cells of the released layout, and its own sign-off entries in
+# signoff.toml, as eco/README.rst describes. The frozen RTL and bench stay as they are: the patches
+# go to copies in the ECO's own build folder, and the layout starts from the released final
+# database in $(ECO_START), which is never rebuilt from here.
+# make eco-metal ECO=eco/NAME, then make eco-signoff ECO=eco/NAME
+ECO ?=
+ECO_NAME = $(notdir $(abspath $(ECO)))
+ECO_BUILD = $(BUILD)/eco/$(ECO_NAME)
+ECO_START ?= $(FLOW_BUILD)
+ECO_SOURCE = $(ECO_BUILD)/source
+ECO_PATCHES = $(sort $(wildcard $(ECO)/*.patch))
+ECO_CONFIG := signoff/lionfish_cac_eco.toml
+ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff
+ECO_LAYOUT := $(addprefix $(ECO_BUILD)/final.,odb def v gds)
+ECO_ONLY ?= design,bench,size,equiv,rtl,structure,frozen,placement,routing,antenna,slack,electrical,clocks,goals
+
+eco_ready = test -n "$(ECO)" -a -f "$(ECO)/map.tcl" -a -f "$(ECO)/signoff.toml" -a -n "$(ECO_PATCHES)" \
+	|| { echo "ECO=eco/NAME names a folder with patches, map.tcl and signoff.toml"; exit 1; }
+
+$(ECO_SOURCE)/patched.txt: $(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*.sv tb/models/*.v)
+	@$(eco_ready)
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	$(foreach patch,$(ECO_PATCHES),patch -p1 -N --no-backup-if-mismatch -d $(ECO_SOURCE) < $(patch) &&) true
+	printf '%s\n' $(ECO_PATCHES) > $@
+
+# The design's description with its sources and bench taken from the patched copies
+$(ECO_BUILD)/design.json: design.json $(ECO_SOURCE)/patched.txt
+	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $< > $@
+
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCE)/patched.txt tools/synth.tcl $(FUNC_SDC)
+	$(call eco_synth,$(ECO_SOURCE)/rtl,$(@D))
+
+# The start is read from $(ECO_START) and never written.
+$(ECO_BUILD)/final.odb: export FLOW_DIR = $(ECO_BUILD)
+$(ECO_BUILD)/final.odb: export START_DIR = $(ECO_START)
+$(ECO_BUILD)/final.odb: export ECO_MAP = $(ECO)/map.tcl
+$(ECO_BUILD)/final.odb: export SHIFT_SDC := $(SHIFT_SDC)
+$(ECO_BUILD)/final.odb: flow/eco_metal.tcl flow/eco_procs.tcl flow/merge_gds.py $(FLOW_CLOSING_COMMON) \
+		$(ECO)/map.tcl $(ECO_BUILD)/synth/$(TOP).v
+	test -f $(ECO_START)/11_final.odb
+	$(call pnr_eco,flow/eco_metal.tcl,$(ECO_BUILD),eco_metal)
+
+$(filter-out %.odb,$(ECO_LAYOUT)): $(ECO_BUILD)/final.odb
+	test -f $@
+
+eco-source: $(ECO_BUILD)/design.json
+eco-synth: $(ECO_BUILD)/synth/$(TOP).v
+eco-metal: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
+
+# Sign-off of the ECO in groups, each with its own folder: make eco-signoff ECO=... ECO_ONLY=frozen,equiv
+eco-signoff: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D eco_build=$(ECO_BUILD) -D start=$(ECO_START) --only $(ECO_ONLY) \
+		--out $(ECO_SIGNOFF_OUT)/$(subst $(comma),_,$(ECO_ONLY))
+
+# The stage must refuse a mapping that moves a cell: the trial's mapping with a spare turned over.
+ECO_TEST := $(BUILD)/eco/test_moved_cell
+test-eco-metal: export FLOW_DIR = $(ECO_TEST)
+test-eco-metal: export START_DIR = $(ECO_START)
+test-eco-metal: export ECO_MAP = tests/cases/eco_moved_cell.tcl
+test-eco-metal: export SHIFT_SDC := $(SHIFT_SDC)
+test-eco-metal:
+	test -f $(ECO_START)/11_final.odb
+	if $(call pnr_eco,flow/eco_metal.tcl,$(ECO_TEST),eco_metal); then \
+		echo "the ECO stage passed a turned cell"; exit 1; fi
+	grep -q '^cells added, removed, resized or moved: [1-9]' $(ECO_TEST)/eco_metal.log
+
+.PHONY: eco-source eco-synth eco-metal eco-signoff test-eco-metal
