@@ -4,8 +4,10 @@ Metal-only ECO trial: frame parity on bit 60
 Run: ``make eco-metal ECO=tests/cases/eco_trial ECO_START=build/eco/start``
 and ``make eco-signoff`` on the same folders, in groups. The start is a copy of
 the 1.1 layout in ``build/flow``, with 58 spare clusters of 16 cells and
-52,417 other cells without taps and fill (``final.def`` ``181e7c82...``). An
-earlier 1.1 build served the first tries below.
+52,417 other cells without taps and fill (``final.def`` ``181e7c82...``,
+``11_final.odb`` ``5ef7adeb...``). Its DEF, netlist and GDS are identical to
+those of the release build of ``e4cacd4`` (run record "Release 1.1 runs").
+An earlier 1.1 build served the first tries below.
 
 The change
 ----------
@@ -65,8 +67,8 @@ nets routed again::
     ECO: 36 pins rewired, 11 spares taken, 22 nets routed again
     router violations: 0
     eco: setup 24.5 ps, hold 13.4 ps, 0 slew or capacitance violations, 0 endpoints of the change miss
- The port buffer of bit 60 left its tie cell, which now
-drives nothing. The detailed route ended with no violation, and the stage took
+
+The port buffer of bit 60 left its tie cell, which now drives nothing. The detailed route ended with no violation, and the stage took
 3 minutes, most of it reading the libraries and merging the GDS.
 
 ``m_axis_tready`` starts the block's most critical paths. On the earlier
