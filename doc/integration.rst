@@ -17,8 +17,8 @@ Views
 -----
 
 ``make handoff`` builds the views from the final database into
-``build/handoff``. The run record "Hand-off views" gives how each view is
-made and checked.
+``build/handoff``. The run record "Hand-off views of the block" gives how
+each view is made and checked.
 
 ==============================  =============================================
 view                            file
@@ -129,7 +129,8 @@ The stream ports' budgets are the specification's, taken from the mean
 clock arrival at the block's registers; the stand-alone constraints give them
 as numbers against the clock pin. The slack is the worst of each group in
 flat timing of the final layout with the hand-off parasitics, setup at SS
-and hold at FF (``make handoff``, run record "Hand-off views").
+and hold at FF (``make handoff``, run record "Hand-off views of the
+block").
 
 =================================  ===========  ============  ===========
 ports                              budget       setup, SS     hold, FF
@@ -304,8 +305,10 @@ Not in the block, and not checked
 - DRC ran on sampled windows of the die (run record "DRC over the die").
 - In shift mode the stand-alone constraints time ``s_axis_tvalid`` 2.3 ps
   more pessimistically than sign-off's constraints, against the 2 ps that
-  the hand-off check allows, so that check fails on this one port. The cause
-  was not found. Every other port matches within 0.5 ps.
+  the hand-off check allows, so that check fails on this one port. Sign-off
+  takes the budget from one register near the mean clock arrival, 2.26 ps
+  later at FF than the mean of all registers that the stand-alone
+  constraints use. Every other port matches within 0.5 ps.
 - LVS traced the GDS's metal and vias to every pin. No device was
   extracted, because ASAP7 has no LVS deck.
 - Crosstalk and signal integrity were not analysed. Electromigration was

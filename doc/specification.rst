@@ -484,7 +484,7 @@ SLVT share                 at most 25% of cells                           own sc
 idle ratio                 idle over workload standard-cell power, 15%    own script
 latency                    (R + 1) x 128 + 14 cycles for every R          testbench assertion
 throughput                 ``FIGURE row_cycles`` at most 128               testbench, workload run
-IR drop                    2% per rail, SRAMs at least 27 mW             sign-off
+IR drop                    2% per rail, SRAMs at least 27 mW              sign-off
 =========================  =============================================  ==========================
 
 The root gate's enable is launched from flops one cycle earlier, and we

@@ -18,19 +18,19 @@ netlist and GDS of ``c6735b5``, unchanged since) with the limits of
 Results
 -------
 
-=============================  ===========  ===========  ===========
-figure                         before       after        whole
-=============================  ===========  ===========  ===========
-activity window, ns            9064-18737   9064-18737   0-41978
-total power, mW                94.42        67.42        24.91
-register files, mW             80.63        53.63        19.73
-register files, per instance   8.96         5.96         2.19
-standard cells, mW             13.79        13.79        5.18
-worst drop VDD, mV (%)         11.9 (1.70)  11.9 (1.70)  6.32 (0.90)
-worst drop VSS, mV (%)         13.82 (1.97) 13.82 (1.97) 4.90 (0.70)
-average drop VDD, mV           0.697        0.687        0.258
-goal ``macro_power_mw`` >= 27  not set      PASS         FAIL 19.7
-=============================  ===========  ===========  ===========
+=============================  ============  ============  ===========
+figure                         before        after         whole
+=============================  ============  ============  ===========
+activity window, ns            9064-18737    9064-18737    0-41978
+total power, mW                94.42         67.42         24.91
+register files, mW             80.63         53.63         19.73
+register files, per instance   8.96          5.96          2.19
+standard cells, mW             13.79         13.79         5.18
+worst drop VDD, mV (%)         11.9 (1.70)   11.9 (1.70)   6.32 (0.90)
+worst drop VSS, mV (%)         13.82 (1.97)  13.82 (1.97)  4.90 (0.70)
+average drop VDD, mV           0.697         0.687         0.258
+goal ``macro_power_mw`` >= 27  not set       PASS          FAIL, 19.7
+=============================  ============  ============  ===========
 
 ::
 
@@ -54,12 +54,12 @@ current on each rail from 135 mA to 96 mA, but left the worst drop of both
 rails exactly where it was. The worst points are single clock cells of the
 register files' clock, each at the end of a thin M1 rail:
 
-=====  ==================  =================================  ========
-rail   at (um)             cell                               drop
-=====  ==================  =================================  ========
-VDD    74.66, 70.47        ``u_line_buffer.u_sram_gate.u_icg``  11.9 mV
-VSS    59.02, 111.24       ``sram_clock_812080`` (buffer)      13.8 mV
-=====  ==================  =================================  ========
+====  =============  ===================================  =======
+rail  at (um)        cell                                 drop
+====  =============  ===================================  =======
+VDD   74.66, 70.47   ``u_line_buffer.u_sram_gate.u_icg``  11.9 mV
+VSS   59.02, 111.24  ``sram_clock_812080`` (buffer)       13.8 mV
+====  =============  ===================================  =======
 
 The register files' own current enters through their M4 supply stripes
 from the three column strap pairs, which carry about 25.6 mA each and do not

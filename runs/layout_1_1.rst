@@ -132,8 +132,14 @@ In shift mode they do not::
 
 The stand-alone constraints are 2.3 ps more pessimistic than sign-off's on
 this one port in shift mode, against a tolerance of 2 ps, and matched within
-0.46 ps on 1.0. The cause was not found. The check stays as it is and the
-miss is listed. Each check refused its wrong view in ``make test-handoff``.
+0.46 ps on 1.0. The worst hold path of ``s_axis_tvalid`` in shift mode ends
+on the wake flop. Sign-off's constraints take the budget from one register
+near the mean clock arrival (at FF ``u_window_rf.g_slot[4].word_r[162]``,
+146.56 ps), and the stand-alone constraints from the mean of all registers
+(144.30 ps), which a chip's constraints can name without an internal pin.
+The 2.26 ps between the two is the whole difference on that path. The check
+stays as it is and the miss is listed. Each check refused its wrong view in
+``make test-handoff``.
 
 What was not run
 ----------------
