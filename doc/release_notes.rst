@@ -1,5 +1,8 @@
-Lionfish-CAC release 1.0
-========================
+Lionfish-CAC release notes
+==========================
+
+Release 1.0
+-----------
 
 Release 1.0 is the flat ASAP7 block ``lionfish_cac`` at 1.06 GHz, built
 from commit ``c6735b5``. The die is 171.612 x 122.580 um with 53,222
@@ -9,14 +12,14 @@ checks' port reader into one file, which gave the same results on the
 release build.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 From a clean checkout of the release commit with an empty ``build/``, one
 ``make signoff`` rebuilt the block from the RTL to GDS and ran the whole
-sign-off and the own checks (``runs/release_1_0.rst``):
+sign-off and the own checks (run record "Release 1.0 runs"):
 
 - ``SIGNOFF PASS`` in both modes (``func`` and ``shift``) at SS, TT and FF,
-  28 checks, with the record of ``runs/signoff.csv`` matched.
+  28 checks, with the sign-off record matched.
 - ``signoff run signoff/lionfish_cac.toml --release`` on the same build:
   ``SIGNOFF PASS lionfish_cac: 28 passed``.
 - The own checks on the final netlist with the extracted parasitics: scan
@@ -36,7 +39,7 @@ die area                        21,037 um2 at most          21,036 um2
 ==============================  ==========================  ==================
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
 database and checks them. The integration notes describe them and what the
@@ -53,13 +56,13 @@ chip must do with each.
   alone, with every budget as a number against the clock pin.
 - Liberty: functional-mode models at SS and FF, each written in a session
   with one corner loaded. Every stream and ring port agreed with flat timing
-  within 0.5 ps (``runs/handoff_views.rst``).
+  within 0.5 ps (run record "Hand-off views of the block").
 
 ``make test-handoff`` shows the three view checks refusing a wrong model, a
 wrong SDC and a wrong abstract.
 
 Weaknesses and misses
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 - IR drop takes 1.97% of the 2% limit at full load, which leaves the chip's
   grid almost nothing. The figure counts each register file at about 9 mW
@@ -67,7 +70,7 @@ Weaknesses and misses
   macro's abstract.
 - DRC was judged on sampled windows: 194 of the die's 234 windows
   over 22 draws, with no rule beyond a stock block's in any of them
-  (``runs/drc_windows.rst``).
+  (run record "DRC over the die").
 - LVS traced metal and vias to every pin without device extraction, since
   ASAP7 has no LVS deck. The register files have no layout.
 - Figures that involve the register files are estimates: their timing view
@@ -76,9 +79,88 @@ Weaknesses and misses
 - Hold at FF was timed with the platform's one RC model; there is no
   minimum-RC extraction.
 - At power-up the ring reset must act before the core reset is released;
-  the block does not enforce it (``runs/reset_x_power_up.rst``).
+  the block does not enforce it (run record "Four-state reset check on the
+  routed netlist").
 - Three mutants survive in each draw. Five are shown equivalent, and the lost
   reset of ``s7_valid`` shows only with a core reset shorter than the
-  interface allows (``runs/function_mutants.rst``).
+  interface allows (run record "Mutants and coverage").
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit ``e4cacd4`` (tag ``v1.1``). It keeps the
+RTL, pins, outline, floorplan regions, clocks and constraints of 1.0, adds
+spare cells for metal-only changes, and was laid out again from the same
+RTL, so every base layer is new. Later fixes are metal-only ECOs on its
+final database.
+
+What changed
+~~~~~~~~~~~~
+
+- 58 clusters of 16 spare cells (inverters, buffers, NAND2, NOR2, AOI22,
+  OAI22, XOR2, AO22, two scan flops without reset and the cluster's own tie
+  cells, all LVT), 928 cells or 1.77% of the placed cells. They are placed
+  and fixed before global placement, on a grid over every region in
+  proportion to its cells, and kept off the scan chains. The floorplan check
+  and the scan flush tell them by their connections.
+- The specification's limits no longer add 3 mW to each register file on
+  top of its Liberty power, and a goal holds the register files' power in
+  the IR analysis to at least 27 mW. The 2% IR limit is stated as the
+  block's own drop from its M9 pins.
+- A metal-only ECO stage (``make eco-metal``) with its own sign-off
+  configuration, tried on a copy of the release layout and not applied.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit with an empty ``build/``, one
+``make signoff`` rebuilt the block from the RTL to GDS in 59 minutes and
+ended ``SIGNOFF PASS lionfish_cac: 28 passed``, with the sign-off record
+matched and every goal met, and every own check passed on the same netlist.
+``signoff run signoff/lionfish_cac.toml --release`` on the same build also
+ended ``SIGNOFF PASS``. The final DEF, netlist and GDS were identical byte
+for byte to those of the working build. The runs are in the run record "Release 1.1 runs".
+
+==============================  ==========================  ==========  ==========
+figure                          specification               1.0         1.1
+==============================  ==========================  ==========  ==========
+setup, func, SS, 5% OCV         slack >= 0 at 943 ps        +26.7 ps    +33.0 ps
+hold, func, FF                  slack >= 0                  +12.1 ps    +12.1 ps
+placed cells                    about 50,000                53,222      52,417
+spare cells                     1.5 to 2% of placed cells   none        1.77%
+IR drop at full load            2% per rail                 1.97%       1.99%
+register files in IR analysis   27 mW at least              80.6 mW     53.6 mW
+idle ratio                      15% at most                 3.8%        3.5%
+SLVT share                      25% at most                 10.0%       9.3%
+die area                        21,037 um2 at most          21,036 um2  21,036 um2
+==============================  ==========================  ==========  ==========
+
+The 1.0 power and IR figures were taken with the limits of their time.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The same views as 1.0, from the 1.1 final database. The abstract and the
+timing models passed their checks, the models within 0.37 ps of flat timing
+on every port. The stand-alone shift-mode constraints time
+``s_axis_tvalid`` 2.3 ps more pessimistically than sign-off's, beyond the
+check's 2 ps, so ``make handoff`` fails on that comparison. Every other port
+matches within 0.5 ps.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- IR drop takes 1.99% of the block's 2% at full load, on buffers of the
+  register files' clock at the ends of rows beside the array. A grid with an
+  M9 pair closer to them read 1.69% but its placement lost setup margin, and
+  it was not taken.
+- The hand-off's shift-mode constraint check fails on ``s_axis_tvalid``, as
+  above.
+- DRC was judged on sampled windows (run record "DRC over the die").
+- LVS without device extraction, no register file layout, typical-only
+  register file timing, one RC model, the power-up reset order and the
+  surviving mutants stand as in 1.0.
+- The ECO stage was tried once, with power, IR, coverage and mutants not run
+  on the trial.

@@ -88,3 +88,49 @@ V0.S.1             1,732
 M4.S.3             172
 M4.S.4             88
 =================  ========
+
+Release 1.1
+-----------
+
+Runs: the default draw of the whole ``--record`` run of the run record
+"Layout of release 1.1", and ``signoff run signoff/lionfish_cac.toml --only
+drc --seed N -j 3`` with its own ``--out`` for N = 1 to 8, all on the 1.1
+GDS (``final.gds`` ``e0c116f8...``, the same as the release build's). Every
+draw ended ``PASS  drc  3 of 3 items passed``.
+
+==========  ================  ===============
+draws       windows read      windows left
+==========  ================  ===============
+1 (seed 0)  47                187
+2           78                156
+3           103               131
+5           139               95
+7           161               73
+9           174               60
+==========  ================  ===============
+
+Map after 9 draws, north up, west left, ``#`` read and ``.`` not read::
+
+    . . . # # # # # # # # # # # # # # #
+    . . . . . . # # # # # # # # # # # #
+    . # . . # . # # # # # # # # # # # #
+    . # . . # # # # # . # # # # # # # #
+    . . . . . . # # # # # # # # # # # .
+    . # . . # . # # # # # # # # # # # #
+    # # # # . . # # # . # # # . # # # #
+    # . # # . # # # # # # # # # # # # #
+    . # . # # . # # # # . # # # # # . #
+    . . . . . # . # # # # # . # # # # #
+    . # . . . . # . # # # # . # # # # #
+    . # . # # . # # # # # # # # # # # #
+    # # # . # . # # # # # # # # # # . #
+
+As on 1.0, the windows left lie mostly in the six west columns over the
+register file array. Markers of the stock rules over the 9 draws, none
+judged, were of the same rules as on 1.0 and one more: ``GATE.S.1`` (44
+markers in two windows, at working cells near the south edge and at the
+west end of a row beside the array, not at spares). Sign-off counts it
+among the rules that stock blocks break too.
+
+The ECO trial drew seeds 0, 1 and 2 on its own GDS: 103 windows, with the
+same result (run record "Metal-only ECO trial: frame parity on bit 60").
