@@ -282,3 +282,31 @@ What went unchecked
   obstructions. It has no antenna figures, as ASAP7 has none.
 - The constraints are exact for setup at SS and hold at FF only.
 - The hand-off targets need the routed layout, so CI runs none of them.
+
+Release 1.1
+-----------
+
+Run: ``make -k handoff test-handoff`` on the 1.1 layout of ``b8b233b`` in
+``build/flow``, whose final DEF, netlist and GDS the release build of
+``e4cacd4`` wrote again byte for byte (run record "Release 1.1 runs")::
+
+    handoff LEF: PASS 162 signal pins for 162 ports on their planned edges and layers, VDD and VSS on M9, obstructions on M1 to M9
+    handoff constraints func: PASS 284 port checks within 2 ps (largest 0.43 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
+    handoff constraints shift: FAIL 2 differences beyond 2 ps or missing
+      s_axis_tvalid setup slack 4758.55 ps stand-alone, 4760.83 ps sign-off
+      s_axis_tvalid hold slack 31.48 ps stand-alone, 33.74 ps sign-off
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.37 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
+
+Each test refused its wrong view (``handoff LEF: FAIL 4 problems``,
+``handoff constraints shift: FAIL 4 differences``, ``handoff model func:
+FAIL 6 differences``).
+
+The shift-mode miss is on one port. Its worst hold path in shift mode ends
+on the wake flop, and sign-off's constraints take the budget from one
+register near the mean clock arrival (at FF
+``u_window_rf.g_slot[4].word_r[162]``, 146.56 ps) where the stand-alone
+constraints take the mean of all registers (144.30 ps). The 2.26 ps between
+the two is the whole difference, and the stand-alone constraints are the
+more pessimistic. The check and its 2 ps tolerance stay as they are, and the
+miss is listed in the README and the integration notes. The hand-off was not
+run again in the clean clone of the release.
