@@ -162,5 +162,5 @@ Weaknesses and misses
 - LVS without device extraction, no register file layout, typical-only
   register file timing, one RC model, the power-up reset order and the
   surviving mutants stand as in 1.0.
-- The ECO stage was tried once, with power, IR, coverage and mutants not run
-  on the trial.
+- The ECO stage was tried once, on a copy, and its sign-off was run in
+  groups rather than as one whole run.

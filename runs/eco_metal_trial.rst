@@ -158,11 +158,34 @@ over, and the stage stopped before routing::
     cells added, removed, resized or moved: 1
     Error: the mapping changed cells
 
+Power, IR, coverage and mutants
+-------------------------------
+
+``make eco-signoff ECO=tests/cases/eco_trial ECO_START=build/eco/start
+ECO_ONLY=power,ir,coverage,mutants``, after the groups above::
+
+    PASS  coverage     3 of 3 items passed, 72 s
+    PASS  mutants      2 of 2 items passed, 389 s
+    PASS  power        4 of 4 items passed, 559 s
+    PASS  ir           2 of 2 items passed, 876 s
+
+=============================  ==============  ==============
+figure                         release 1.1     after the ECO
+=============================  ==============  ==============
+power, total (estimate)        67.71 mW        67.71 mW
+register files in the IR run   53.64 mW        53.64 mW
+IR drop, worst rail            1.989%          1.989%
+coverage, lines / branches     99.6% / 95.4%   99.6% / 95.5%
+mutants, all / control         27 of 30,       27 of 30,
+                               17 of 20        17 of 20
+=============================  ==============  ==============
+
+The survivors are the same six as in the release run, on the patched copies
+of the same lines.
+
 Not checked
 -----------
 
-- power and ir were not run on the ECO, nor coverage and mutants of the
-  patched RTL.
 - The DRC draws read the windows of the tap buffer, the port buffer and the
   west half of the cluster, but not the window of the spare flop.
 - The equivalence checker of ``make equivalence-scan`` gave no answer on the
