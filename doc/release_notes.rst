@@ -90,7 +90,7 @@ Weaknesses and misses
 Release 1.1
 -----------
 
-Release 1.1 is built from commit ``e4cacd4`` (tag ``v1.1``). It keeps the
+Release 1.1 is built from commit ``e4cacd4``. It keeps the
 RTL, pins, outline, floorplan regions, clocks and constraints of 1.0, adds
 spare cells for metal-only changes, and was laid out again from the same
 RTL, so every base layer is new. Later fixes are metal-only ECOs on its

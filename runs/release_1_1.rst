@@ -1,7 +1,7 @@
 Release 1.1 runs
 ================
 
-Runs, in a fresh clone of commit ``e4cacd4`` (tag ``v1.1``) with an empty
+Runs, in a fresh clone of commit ``e4cacd4`` with an empty
 ``build/`` folder and an empty HOME, on this machine (15 cores, 47 GB):
 
 1. ``make signoff``: synthesis, the layout from floorplan to GDS with the
