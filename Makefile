@@ -340,9 +340,14 @@ SIGNOFF_OUT := $(BUILD)/signoff/full
 FINAL_CHECKS := CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/final.def \
 	CHECK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CHECK_SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef
 
+# Each ECO in eco/ is then built on the released layout and signed off whole, and its netlist's
+# scan chains are flushed.
+ECOS = $(patsubst %/map.tcl,%,$(wildcard eco/*/map.tcl))
 signoff: $(FINAL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 	$(MAKE) checks reset-x-final clock-report $(FINAL_CHECKS)
+	$(foreach eco,$(ECOS),$(MAKE) eco-metal eco-signoff ECO=$(eco) ECO_ONLY= && \
+		$(MAKE) scan-flush CHECK_NETLIST=$(BUILD)/eco/$(notdir $(eco))/final.v CHECKS=$(BUILD)/eco/$(notdir $(eco))/checks &&) true
 
 # The committed cases are what the generator writes.
 cases:
@@ -543,9 +548,10 @@ eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 eco-metal: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
 
 # Sign-off of the ECO in groups, each with its own folder: make eco-signoff ECO=... ECO_ONLY=frozen,equiv
+# With ECO_ONLY empty the whole sign-off runs.
 eco-signoff: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
-	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D eco_build=$(ECO_BUILD) -D start=$(ECO_START) --only $(ECO_ONLY) \
-		--out $(ECO_SIGNOFF_OUT)/$(subst $(comma),_,$(ECO_ONLY))
+	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D eco_build=$(ECO_BUILD) -D start=$(ECO_START) \
+		$(if $(ECO_ONLY),--only $(ECO_ONLY)) --out $(ECO_SIGNOFF_OUT)/$(if $(ECO_ONLY),$(subst $(comma),_,$(ECO_ONLY)),full)
 
 # The stage must refuse a mapping that moves a cell: the trial's mapping with a spare turned over.
 ECO_TEST := $(BUILD)/eco/test_moved_cell

@@ -83,4 +83,7 @@ spare over.
 ``make eco-signoff`` runs ``signoff/lionfish_cac_eco.toml`` on the ECO's
 build folder, with the design, bench and synthesis of the patched copies and
 ``[frozen]`` against the released DEF. Each set of groups gets its own output
-folder, and a whole run needs the memory of the release's sign-off.
+folder, and with ``ECO_ONLY`` empty the whole sign-off runs, which needs the
+memory of the release's sign-off. ``make signoff`` builds every ECO that
+stands in ``eco/`` after the release's own sign-off, signs it off whole and
+flushes the scan chains of its netlist.

@@ -183,6 +183,14 @@ mutants, all / control         27 of 30,       27 of 30,
 The survivors are the same six as in the release run, on the patched copies
 of the same lines.
 
+The project's scan flush on the ECO's netlist (``make scan-flush
+CHECK_NETLIST=build/eco/eco_trial/final.v CHECKS=build/eco/eco_trial/checks``)
+found the spare flop in service on chain 6, one flop longer than in the
+release, and left the 115 unused spare flops out::
+
+    scan flush: 8844 scan flops, 115 unused spare flops left out
+    scan flush: PASS 8 chains, 8844 flops, lengths 1005 1006 1005 1006 1005 1006 1007 1804, 146 s (build/eco/eco_trial/final.v)
+
 Not checked
 -----------
 
