@@ -94,9 +94,10 @@ Release 1.1
 
 Runs: the default draw of the whole ``--record`` run of the run record
 "Layout of release 1.1", and ``signoff run signoff/lionfish_cac.toml --only
-drc --seed N -j 3`` with its own ``--out`` for N = 1 to 8, all on the 1.1
+drc --seed N -j 3`` with its own ``--out`` for N = 1 to 14, all on the 1.1
 GDS (``final.gds`` ``e0c116f8...``, the same as the release build's). Every
-draw ended ``PASS  drc  3 of 3 items passed``.
+draw ended ``PASS  drc  3 of 3 items passed``. The draws ran two at a time
+beside other work, 22 to 42 minutes each.
 
 ==========  ================  ===============
 draws       windows read      windows left
@@ -107,30 +108,60 @@ draws       windows read      windows left
 5           139               95
 7           161               73
 9           174               60
+11          184               50
+13          189               45
+15          192               42
 ==========  ================  ===============
 
-Map after 9 draws, north up, west left, ``#`` read and ``.`` not read::
+Map after 15 draws, north up, west left, ``#`` read and ``.`` not read::
 
-    . . . # # # # # # # # # # # # # # #
-    . . . . . . # # # # # # # # # # # #
-    . # . . # . # # # # # # # # # # # #
-    . # . . # # # # # . # # # # # # # #
-    . . . . . . # # # # # # # # # # # .
-    . # . . # . # # # # # # # # # # # #
-    # # # # . . # # # . # # # . # # # #
-    # . # # . # # # # # # # # # # # # #
-    . # . # # . # # # # . # # # # # . #
-    . . . . . # . # # # # # . # # # # #
-    . # . . . . # . # # # # . # # # # #
+    . . # # # # # # # # # # # # # # # #
+    . # . . . . # # # # # # # # # # # #
+    . # # . # . # # # # # # # # # # # #
+    . # . . # # # # # # # # # # # # # #
+    . . . . # . # # # # # # # # # # # #
+    # # . . # # # # # # # # # # # # # #
+    # # # # . . # # # # # # # # # # # #
+    # # # # . # # # # # # # # # # # # #
     . # . # # . # # # # # # # # # # # #
-    # # # . # . # # # # # # # # # # . #
+    . . . . . # # # # # # # # # # # # #
+    . # . . . . # . # # # # # # # # # #
+    . # . # . . # # # # # # # # # # # #
+    # # # # # . # # # # # # # # # # # #
 
-As on 1.0, the windows left lie mostly in the six west columns over the
-register file array. Markers of the stock rules over the 9 draws, none
-judged, were of the same rules as on 1.0 and one more: ``GATE.S.1`` (44
-markers in two windows, at working cells near the south edge and at the
-west end of a row beside the array, not at spares). Sign-off counts it
-among the rules that stock blocks break too.
+As on 1.0, the windows left lie in the six west columns over the register
+file array, but for one beside it. We stopped at 15 draws, between other
+runs: 42 windows of the 1.1 die have not been checked by the deck.
+
+Markers of the stock rules, summed over the 15 draws (a window drawn twice
+counts twice), none judged:
+
+=================  ========
+rule               markers
+=================  ========
+V5.M6.AUX.2        77,329
+V7.M8.AUX.2        49,660
+V2.M3.AUX.2        47,348
+M1.S.2             37,833
+LIG.S.4-5          33,975
+V6.M7.AUX.2        24,830
+V4.M5.AUX.2        24,828
+M8.W.2             24,821
+M4.S.5             13,384
+LIG.LISD.S.7       5,840
+M5.S.5             3,232
+V0.S.1             1,605
+M8.S.8             1,405
+M8.S.6             1,235
+M4.S.3             132
+GATE.S.1           77
+M4.S.4             46
+=================  ========
+
+``GATE.S.1`` did not appear on 1.0. Its markers lie in two places, at
+working cells, not at spares: at (136.8, 2.1 to 2.5) um in the bottom row
+and at (14.5, 6.2 to 6.5) um below the south-west register file. Sign-off
+counts it among the rules that stock blocks break too.
 
 The ECO trial drew seeds 0, 1 and 2 on its own GDS: 103 windows, with the
 same result (run record "Metal-only ECO trial: frame parity on bit 60").

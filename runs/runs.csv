@@ -30,4 +30,4 @@ signoff_1_1,b8b233b,signoff,33.0,0,12.1,,0,19784,52417,whole sign-off with --rec
 grid_trial_1_1,b8b233b,signoff,22.7,0,12.0,,,19784,52356,first M9 pair 1 um into the long stretches beside the array in a separate build: IR 1.69% but setup +22.7 ps; not taken (runs/layout_1_1.rst)
 eco_trial_1_1,7be6ff8,eco,33.0,0,11.8,,0,19784,52417,metal-only ECO trial (frame parity on bit 60) on the 1.1 release layout: 11 spares, 36 pins, 22 nets; frozen equiv rtl bench slack pass; not committed as an ECO (runs/eco_metal_trial.rst)
 release_1_1,e4cacd4,signoff,33.0,0,12.1,,0,19784,52417,make signoff from a clean clone (59 min) and signoff --release (25 min): both SIGNOFF PASS, 28 checks, record matched; own checks pass; layout identical to the working build (runs/release_1_1.rst)
-drc_draws_1_1,e4cacd4,signoff,,,,,0,19784,52417,sign-off drc with seeds 1 to 8 and the default draw on the 1.1 GDS: 174 of 234 windows read; no rule beyond a stock block's (runs/drc_windows.rst)
+drc_draws_1_1,e4cacd4,signoff,,,,,0,19784,52417,sign-off drc with seeds 1 to 14 and the default draw on the 1.1 GDS: 192 of 234 windows read; no rule beyond a stock block's (runs/drc_windows.rst)
