@@ -107,7 +107,8 @@ CI
 ``.ci/run`` on a clean clone of ``d53715b`` with an empty HOME: exit 0 in
 35 minutes 28 seconds, with the release run and DRC draws on the machine at
 the same time; on a clean clone of ``d2e3ee2``, which adds the ECO stage:
-exit 0 in 12 minutes 44 seconds.
+exit 0 in 12 minutes 44 seconds; on ``bc722b4``, which lets ``make
+signoff`` build any ECO in ``eco/``: exit 0 in 11 minutes 1 second.
 
 Not run
 -------
