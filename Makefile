@@ -490,9 +490,21 @@ reset-x-final: $(CHECK_MODELS) $(FLOW_BUILD)/final.v
 
 checks: scan-flush slvt-share idle-ratio rf-read-slack reset-x
 
+# Drop, load and distance to the stacks of the register files' clock cells and of the worst cells
+# of each rail, from the ir folder of a sign-off run: make ir-cells IR_RUN=build/signoff/full
+IR_RUN ?= $(SIGNOFF_OUT)
+IR_SPEF ?= $(IR_RUN)/parasitics/TT.spef
+ir-cells:
+	mkdir -p $(CHECKS)/ir
+	LIBERTY_FILES="$(CHECK_LIBERTY_TT)" NETLIST=$(FLOW_BUILD)/final.v SPEF=$(IR_SPEF) OUT=$(CHECKS)/ir/loads.txt \
+		sta -threads 4 -no_init -no_splash -exit flow/ir_cell_loads.tcl > $(CHECKS)/ir/loads.log 2>&1 \
+		|| { tail -3 $(CHECKS)/ir/loads.log; exit 1; }
+	python3 flow/ir_cells.py --def $(FLOW_BUILD)/final.def --ir $(IR_RUN)/ir --loads $(CHECKS)/ir/loads.txt \
+		| tee $(CHECKS)/ir/cells.txt
+
 test-checks: test-scan-flush test-scan-flush-spare test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
 
-.PHONY: checks test-checks scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
+.PHONY: checks test-checks ir-cells scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
 	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x
 
 # METAL-ONLY ECO
