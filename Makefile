@@ -108,6 +108,15 @@ test-check-floorplan-spares: $(FLOW_BUILD)/7_place.odb
 	grep -q '^FAIL spares: [0-9]* spare cells lie in an SRAM halo' $(SPARES_WRONG).log
 	grep -q '^FAIL spares: region interp_b holds no spare cluster' $(SPARES_WRONG).log
 
+# The grid stage must refuse a grid whose stacks it could not draw: here the first pair beside
+# the array stands against the SRAMs' halo.
+PDN_TEST := $(BUILD)/pdn_test
+test-pdn-stacks: $(FLOW_BUILD)/1_floorplan.odb
+	mkdir -p $(PDN_TEST)
+	cp $(FLOW_BUILD)/1_floorplan.odb $(PDN_TEST)/
+	! (export FLOW_DIR=$(PDN_TEST) M9_MACRO_CLEARANCE=0; $(call pnr_stage,flow/pdn.tcl,pdn_stacks_test))
+	grep -q '^Error: [0-9]* vias of the core grid failed' $(FLOW_BUILD)/pdn_stacks_test.log
+
 # The placed and stitched netlist against the RTL
 equivalence-placed: $(FLOW_BUILD)/7_place.odb
 	$(MAKE) equivalence-scan SCAN_NETLIST=$(FLOW_BUILD)/7_place.v
@@ -355,7 +364,7 @@ cases:
 	git diff --exit-code --stat -- tests/cases
 
 # CONTINUOUS INTEGRATION
-ci: cases function place check-floorplan test-check-floorplan test-check-floorplan-spares \
+ci: cases function place check-floorplan test-check-floorplan test-check-floorplan-spares test-pdn-stacks \
 	equivalence-placed early \
 	slvt-share rf-read-slack reset-x test-slvt-share test-rf-read-slack test-reset-x
 
@@ -364,7 +373,7 @@ clean:
 		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST)
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
-	test-check-floorplan-spares equivalence-placed \
+	test-check-floorplan-spares test-pdn-stacks equivalence-placed \
 	function early signoff cases ci clean
 
 # OWN SIGN-OFF CHECKS

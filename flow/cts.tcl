@@ -46,6 +46,32 @@ foreach size {4 6f 8 10 12f 16f 24} {
 set clock_skew_limit 30
 clock_tree_synthesis -max_skew $clock_skew_limit -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
 
+# ROOT CLUSTER
+# The root gate, the buffer that feeds it and the first buffer of the gated
+# trunk stand together and draw the largest clock currents. They move as one
+# under the nearest M9 pair, so the wires among them stay as built.
+set root_gate [$block findInst u_root_gate.u_icg]
+set root_box [$root_gate getBBox]
+set root_x [um [expr {([$root_box xMin] + [$root_box xMax]) / 2}]]
+set pair_centres [lmap vdd [strap_centres VDD] {expr {$vdd + ($m9_strap_width + $m9_pair_gap) / 2.0}}]
+set pair [lindex [lsort -real -index 0 [lmap c $pair_centres {list [expr {abs($c - $root_x)}] $c}]] 0 1]
+set shift [dbu [expr {$pair - $root_x}]]
+set cluster [list $root_gate]
+foreach iterm [[[$root_gate findITerm CLK] getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { lappend cluster [$iterm getInst] }
+}
+foreach iterm [[[$root_gate findITerm GCLK] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    lappend cluster [$iterm getInst]
+  }
+}
+foreach inst $cluster {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $shift}] $y
+}
+legalize
+puts [format "root cluster of %d cells moved from %.2f to %.2f um" [llength $cluster] $root_x $pair]
+
 # SRAM CLOCK PINS ON
 # The pins go back onto the SRAM gate's output, and each macro gets a buffer
 # beside its clock pins, which load 50 fF.
@@ -63,13 +89,17 @@ foreach item $sram_pins {
 set sram_gate_cell ICGx4_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 $sram_gate swapMaster [$db findMaster $sram_gate_cell]
+# Each buffer stands under the first M9 pair east of its macro's pins, so
+# that its current reaches a stack of each net within a few microns.
+set buffer_width [um [[$db findMaster $sram_clock_buffer] getWidth]]
 set index 0
 foreach item $sram_pins {
   lassign $item inst pin
   if {$pin ne "rclk"} { continue }
   lassign [[$inst findITerm rclk] getAvgXY] - x y
+  set pair [lindex [lsort -real [lmap c $pair_centres {expr {$c > [um $x] ? $c : 1e9}}]] 0]
   set loads [get_pins [list [$inst getName]/rclk [$inst getName]/wclk]]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location [list [expr {[um $x] + 1.5}] [um $y]] \
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location [list [expr {$pair - $buffer_width / 2.0}] [um $y]] \
     -buffer_name sram_clock_$index -net_name sram_clock_$index
   incr index
 }
@@ -106,7 +136,6 @@ set behind_gate [expr {[sram_arrival ss] - [pin_arrival $gate_clock_pin ss]}]
 set register_mean [mean [dict values [clock_arrivals clk ss]]]
 set target [expr {$register_mean - $sram_clock_lead - $behind_gate}]
 
-set root_gate [$block findInst u_root_gate.u_icg]
 set trunk [list [[$root_gate findITerm GCLK] getNet]]
 set candidates {}
 while {[llength $trunk] > 0} {
@@ -127,6 +156,10 @@ while {[llength $trunk] > 0} {
     }
   }
 }
+# A tap whose driver lies far from the stacks costs 2 ps of lead for each
+# micron beyond 3, since the gate's current crosses that stretch of rail.
+set strap_cost 2.0
+set strap_reach 3.0
 set gate_clock [$sram_gate findITerm CLK]
 set best {}
 foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
@@ -136,9 +169,13 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
   $gate_clock connect [$block findNet $net_name]
   estimate_parasitics -placement
   set lead [expr {[mean [dict values [clock_arrivals clk ss]]] - [sram_arrival ss]}]
-  puts [format "SRAM gate on %-28s (%.1f ps at SS): SRAM clocks %.1f ps ahead of the registers" $net_name $arrival $lead]
-  if {$best eq "" || abs($lead - $sram_clock_lead) < [lindex $best 0]} {
-    set best [list [expr {abs($lead - $sram_clock_lead)}] $net_name]
+  set gate_box [$sram_gate getBBox]
+  set distance [strap_distance [um [expr {([$gate_box xMin] + [$gate_box xMax]) / 2}]]]
+  set cost [expr {abs($lead - $sram_clock_lead) + $strap_cost * max(0.0, $distance - $strap_reach)}]
+  puts [format "SRAM gate on %-28s (%.1f ps at SS): SRAM clocks %.1f ps ahead of the registers, %.1f um from the stacks" \
+          $net_name $arrival $lead $distance]
+  if {$best eq "" || $cost < [lindex $best 0]} {
+    set best [list $cost $net_name]
   }
 }
 set tap [lindex $best 1]

@@ -16,6 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 STRAP PAIRS
 # Every stretch of rows between macros needs a strap of each net, so pairs
 # go over each SRAM, into each stretch of rows, and then about every 20 um.
+# A stretch that starts or ends beside a macro gets a pair at that end, where
+# the register files' clock buffers stand, and the pitch counts from there.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,13 +48,24 @@ foreach span $spans {
     puts [format "Error: rows from %.3f to %.3f are too short for a strap pair" $x0 $x1]
     exit 1
   }
-  set points [list [expr {$x0 - $m9_strap_pitch / 2.0}]]
+  set wide [expr {$x1 - $x0 > $m9_strap_pitch}]
+  set first [expr {$x0 - $m9_strap_pitch / 2.0}]
+  if {$wide && $x0 > $core_lx + 0.01} {
+    set first [expr {$lo + $m9_macro_clearance}]
+    lappend centres $first
+  }
+  set last [expr {$x1 + $m9_strap_pitch / 2.0}]
+  if {$wide && $x1 < $core_ux - 0.01} {
+    set last [expr {$hi - $m9_macro_clearance}]
+    lappend centres $last
+  }
+  set points [list $first]
   foreach c $centres {
-    if {$c >= $x0 && $c <= $x1} {
+    if {$c >= $x0 && $c <= $x1 && $c > $first && $c < $last} {
       lappend points $c
     }
   }
-  lappend points [expr {$x1 + $m9_strap_pitch / 2.0}]
+  lappend points $last
   foreach p [lrange $points 0 end-1] q [lrange $points 1 end] {
     set count [expr {int(ceil(($q - $p) / $m9_strap_pitch - 1e-6)) - 1}]
     for {set i 1} {$i <= $count} {incr i} {
@@ -88,6 +101,21 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
 pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
+
+# A stack that pdngen could not draw leaves its rails unfed. Only the SRAM
+# grid may lose vias, where the macros' own pins stand in the way.
+set failed_core 0
+set report [open $flow_dir/pdn_failed_vias.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:* core *" $line]} {
+    incr failed_core
+  }
+}
+close $report
+if {$failed_core > 0} {
+  puts "Error: $failed_core vias of the core grid failed, see $flow_dir/pdn_failed_vias.rpt"
+  exit 1
+}
 
 # M8 STRAPS
 # pdngen will not stack rail vias past straps of its own grid, so the M8

@@ -338,3 +338,27 @@ proc legalize {args} {
     [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
   }
 }
+
+# M9 STRAPS
+# A cell's drop follows its distance along the rails to the stacks under the
+# M9 straps, one of each net.
+proc strap_centres {net_name} {
+  set block [ord::get_db_block]
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} { continue }
+      lappend centres [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  return [lsort -real -unique $centres]
+}
+
+proc strap_distance {x} {
+  set worst 0.0
+  foreach net_name {VDD VSS} {
+    set nearest [tcl::mathfunc::min {*}[lmap c [strap_centres $net_name] {expr {abs($c - $x)}}]]
+    set worst [expr {max($worst, $nearest)}]
+  }
+  return $worst
+}

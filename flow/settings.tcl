@@ -93,6 +93,7 @@ set m8_strap_rows 40
 set m9_strap_width 1.6
 set m9_strap_pitch 20.0
 set m9_pair_gap 1.04
+set m9_macro_clearance [env_or M9_MACRO_CLEARANCE 0.5] ;# nearer the halo, a pair loses its VDD stacks
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
