@@ -190,13 +190,46 @@ HANDOFF_MODEL_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model/$(TOP)_$(m
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_func_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
 
-# One session writes the abstract, both netlists and the parasitics, and measures the mean clock
-# arrivals that the constraints are built on.
-$(HANDOFF)/clock_arrivals.txt: flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
+# One session writes the abstract, both netlists and the parasitics.
+$(HANDOFF)/$(TOP).lef: flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
 	$(call pnr_handoff,flow/handoff.tcl,$(HANDOFF),handoff,FLOW_DIR=$(FLOW_BUILD))
 
-$(HANDOFF_LAYOUT): $(HANDOFF)/clock_arrivals.txt
+$(filter-out %.lef,$(HANDOFF_LAYOUT)): $(HANDOFF)/$(TOP).lef
 	test -f $@
+
+# The cells of the hand-off's OpenSTA sessions, with the SEQ libraries read from run-time copies.
+# With scan_en at 1 the condition of a clock gate's conditional fall arc holds, and OpenSTA then
+# disables the gate's unconditioned CLK to GCLK arc, the only one with a rising edge, so every
+# register behind a gate loses its clock in shift mode. The copies drop that condition, so a gate
+# held open passes the rising edge as it does in sign-off's timer and the router's.
+# make build/handoff/liberty/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib
+HANDOFF_CELLS := $(HANDOFF)/liberty
+handoff_kit = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,\
+	$(wildcard $(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_,2201* 2111*)))) \
+	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+handoff_libraries = $(foreach lib,$(call handoff_kit,$(1)),\
+	$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_CELLS)/$(notdir $(lib)),$(lib)))
+HANDOFF_SEQ := $(foreach corner,SS FF,$(filter $(HANDOFF_CELLS)/%,$(call handoff_libraries,$(corner))))
+
+$(HANDOFF_CELLS)/%.lib: flow/handoff_liberty.py $(ASAP7)/lib/NLDM/%.lib
+	python3 flow/handoff_liberty.py $(ASAP7)/lib/NLDM/$*.lib $@
+
+# The mean clock arrivals that the constraints are built on, in one OpenSTA session for each mode
+# and corner, set up as the constraints check times them. make build/handoff/arrivals/shift_ff.txt
+HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/arrivals/$(mode)_$(corner).txt))
+
+handoff_arrivals = MODE=$(1) CORNER=$(2) OUT=$(3) TOP=$(TOP) NETLIST=$(FLOW_BUILD)/final.v \
+	SDC=constraints/$(TOP)_$(1).sdc SPEF=$(call handoff_spef,$(2)) \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff_arrivals.tcl > $(basename $(3)).log 2>&1
+
+$(HANDOFF)/arrivals/%.txt: export LIBERTY_FILES = $(call handoff_libraries,$(call handoff_upper,$*))
+$(HANDOFF)/arrivals/%.txt: flow/handoff_arrivals.tcl $(FLOW_BUILD)/final.v $(HANDOFF_LAYOUT) $(HANDOFF_SEQ) \
+		$(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	$(call handoff_arrivals,$(call handoff_mode,$*),$(call handoff_corner,$*),$@) || { tail -3 $(basename $@).log; exit 1; }
+
+$(HANDOFF)/clock_arrivals.txt: $(HANDOFF_ARRIVALS)
+	cat $^ > $@
 
 # The register file has no layout, so its cell stays empty in the GDS.
 $(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
@@ -226,9 +259,6 @@ handoff-views: $(HANDOFF_VIEWS)
 handoff_side = $(if $(findstring ss,$(1)),max,min)
 handoff_upper = $(if $(findstring ss,$(1)),SS,FF)
 handoff_spef = $(HANDOFF)/$(TOP).$(if $(findstring ss,$(1)),max,min).spef
-handoff_libraries = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,\
-	$(wildcard $(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_,2201* 2111*)))) \
-	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 handoff_buffers = $(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_2*) \
 	$(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
 handoff_ports = SIDE=$(call handoff_side,$(2)) OUT=$(strip $(1)) TOP=$(strip $(3)) NETLIST=$(strip $(4)) \
@@ -243,12 +273,12 @@ $(HANDOFF_CHECK)/flat_%.tsv $(HANDOFF_CHECK)/signoff_%.tsv: \
 	export LIBERTY_FILES = $(call handoff_libraries,$(call handoff_upper,$*))
 $(HANDOFF_CHECK)/model_%.tsv: export LIBERTY_FILES = $(HANDOFF)/$(TOP)_$*.lib $(call handoff_buffers,$(call handoff_upper,$*))
 
-$(HANDOFF_CHECK)/flat_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_SDC) $(HANDOFF_LAYOUT)
+$(HANDOFF_CHECK)/flat_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_SDC) $(HANDOFF_LAYOUT) $(HANDOFF_SEQ)
 	mkdir -p $(@D)
 	$(call handoff_ports,$@,$*,$(TOP),$(FLOW_BUILD)/final.v,$(HANDOFF)/$(TOP)_$(call handoff_mode,$*).sdc,\
 		$(call handoff_spef,$*))
 
-$(HANDOFF_CHECK)/signoff_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_LAYOUT) $(FUNC_SDC) $(SHIFT_SDC)
+$(HANDOFF_CHECK)/signoff_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_LAYOUT) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_SEQ)
 	mkdir -p $(@D)
 	$(call handoff_ports,$@,$*,$(TOP),$(FLOW_BUILD)/final.v,constraints/$(TOP)_$(call handoff_mode,$*).sdc,\
 		$(call handoff_spef,$*))
@@ -283,7 +313,8 @@ check-handoff-model: $(HANDOFF_CHECK)/model_func.txt
 
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/constraints_$(mode).txt)
 
-check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def
+# The M9 supply pins are held to the pairs of the integration notes' IR drop table.
+check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def doc/integration.rst
 	mkdir -p $(HANDOFF_CHECK)
 	python3 checks/check_handoff_lef.py $< --netlist $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
 		| tee $(HANDOFF_CHECK)/lef.txt
@@ -291,9 +322,9 @@ check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def
 handoff: handoff-views check-handoff-lef check-handoff-sdc check-handoff-model
 
 # Each check must refuse its wrong input: a model with a shifted arc, a dropped arc and a missing
-# port, constraints with a tighter budget, and an abstract with pins on wrong layers, a missing pin
-# and a missing obstruction. The wrong views are made from the right ones by the recipes in
-# tests/cases.
+# port, constraints with a tighter budget, arrivals timed with the kit's clock gates, and an
+# abstract with pins on wrong layers, a missing pin, a missing obstruction and a moved supply strap.
+# The wrong views are made from the right ones by the recipes in tests/cases.
 HANDOFF_TEST := $(BUILD)/handoff_test
 handoff_break = python3 checks/break_handoff_view.py tests/cases/$(1) $(2) $(3)
 
@@ -312,7 +343,8 @@ test-handoff-model: $(HANDOFF_LIBERTY) $(HANDOFF_CHECK)/wrapper.v \
 	grep -q '^  s_axis_tvalid has no hold arc in the model' $(HANDOFF_TEST)/model_func.log
 	grep -q '^  cfg_sdo is missing from' $(HANDOFF_TEST)/model_func.log
 
-test-handoff-sdc: $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF_CHECK)/signoff_shift_ss.tsv $(HANDOFF_CHECK)/signoff_shift_ff.tsv
+test-handoff-sdc: $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF_CHECK)/signoff_shift_ss.tsv $(HANDOFF_CHECK)/signoff_shift_ff.tsv \
+		$(HANDOFF_SEQ)
 	mkdir -p $(HANDOFF_TEST)
 	$(call handoff_break,handoff_sdc_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP)_shift.sdc)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports,$(HANDOFF_TEST)/flat_shift_$(corner).tsv,shift_$(corner),\
@@ -322,17 +354,27 @@ test-handoff-sdc: $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF_CHECK)/signoff_shift_ss.
 	grep -q '^handoff constraints shift: FAIL' $(HANDOFF_TEST)/constraints_shift.log
 	grep -q '^  cfg_sdo setup slack' $(HANDOFF_TEST)/constraints_shift.log
 
-test-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def
+# The kit's own clock gate views leave the gated registers without a rising edge in shift mode.
+test-handoff-arrivals: export LIBERTY_FILES = $(call handoff_kit,FF)
+test-handoff-arrivals: flow/handoff_arrivals.tcl $(FLOW_BUILD)/final.v $(HANDOFF_LAYOUT) $(SHIFT_SDC)
+	mkdir -p $(HANDOFF_TEST)
+	! $(call handoff_arrivals,shift,ff,$(HANDOFF_TEST)/arrivals_shift_ff.txt)
+	grep -q '^handoff arrivals: FAIL [0-9]* of [0-9]* clk registers see no rising edge in shift at ff' \
+		$(HANDOFF_TEST)/arrivals_shift_ff.log
+
+test-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def doc/integration.rst
 	mkdir -p $(HANDOFF_TEST)
 	$(call handoff_break,handoff_lef_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP).lef)
 	! python3 checks/check_handoff_lef.py $(HANDOFF_TEST)/$(TOP).lef --netlist $(FLOW_BUILD)/final.v \
 		--def $(FLOW_BUILD)/final.def | tee $(HANDOFF_TEST)/lef.log
-	grep -q '^handoff LEF: FAIL 4 problems' $(HANDOFF_TEST)/lef.log
+	grep -q '^handoff LEF: FAIL 6 problems' $(HANDOFF_TEST)/lef.log
+	grep -q '^  M9 pair at 80.78 um has no VDD pin' $(HANDOFF_TEST)/lef.log
+	grep -q '^  VDD pin at x 80.664 to 82.264 um belongs to no listed M9 pair' $(HANDOFF_TEST)/lef.log
 
-test-handoff: test-handoff-lef test-handoff-sdc test-handoff-model
+test-handoff: test-handoff-lef test-handoff-arrivals test-handoff-sdc test-handoff-model
 
 .PHONY: handoff handoff-views check-handoff-model check-handoff-sdc check-handoff-lef \
-	test-handoff test-handoff-model test-handoff-sdc test-handoff-lef
+	test-handoff test-handoff-model test-handoff-arrivals test-handoff-sdc test-handoff-lef
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.
@@ -511,9 +553,20 @@ ir-cells:
 	python3 flow/ir_cells.py --def $(FLOW_BUILD)/final.def --ir $(IR_RUN)/ir --loads $(CHECKS)/ir/loads.txt \
 		| tee $(CHECKS)/ir/cells.txt
 
+# The current that each M9 pair delivers on each rail, for the integration notes
+ir-pairs:
+	mkdir -p $(CHECKS)/ir
+	python3 flow/ir_pairs.py --ir $(IR_RUN)/ir --def $(FLOW_BUILD)/final.def | tee $(CHECKS)/ir/pairs.txt
+
+# The drop on each rail over the array's east edge, VDD left and VSS right, blue at 0 and red at
+# the 14 mV limit, with the M9 straps' edges in white (VDD) and black (VSS)
+ir-map:
+	python3 flow/ir_map.py --ir $(IR_RUN)/ir --def $(FLOW_BUILD)/final.def --window 40 100 0 122.58 --scale 6 \
+		--out $(CHECKS)/ir/ir_map.png
+
 test-checks: test-scan-flush test-scan-flush-spare test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
 
-.PHONY: checks test-checks ir-cells scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
+.PHONY: checks test-checks ir-cells ir-pairs ir-map scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
 	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x
 
 # METAL-ONLY ECO

@@ -86,6 +86,19 @@ def edit_liberty(text, words):
 
 
 # LEF
+def move_rect(section, name, left, distance):
+    def move(match):
+        x0, y0, x1, y1 = (float(value) for value in match.group(2).split())
+        if abs(x0 - left) > 0.0005:
+            return match.group(0)
+        return f"{match.group(1)}{x0 + distance:g} {y0:g} {x1 + distance:g} {y1:g}{match.group(3)}"
+
+    moved = re.sub(r"(RECT\s+)([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)(\s*;)", move, section)
+    if moved == section:
+        fail(f"no shape of {name} starts at x {left:g} in {args.view}")
+    return moved
+
+
 def edit_lef(text, words):
     if words[0] == "pin":
         match = re.search(rf"^([ \t]*PIN\s+{re.escape(words[1])}[ \t]*$.*?^[ \t]*END\s+{re.escape(words[1])}[ \t]*\n)", text, re.M | re.S)
@@ -96,6 +109,8 @@ def edit_lef(text, words):
             section = ""
         elif words[2] == "layer" and len(words) == 4:
             section = re.sub(r"(LAYER\s+)\S+", rf"\g<1>{words[3]}", section)
+        elif words[2] == "move" and len(words) == 5:
+            section = move_rect(section, words[1], float(words[3]), float(words[4]))
         else:
             fail(f"unknown edit: {' '.join(words)}")
         return text[:match.start()] + section + text[match.end():]

@@ -9,6 +9,8 @@ from pathlib import Path
 from netlist_ports import port_bits
 
 EDGE_TOLERANCE = 0.001  # um
+PAIR_TOLERANCE = 0.01  # um, on the notes' two decimals
+PAIR_HEADING = "M9 pair, x um"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("lef", type=Path, help="the block's abstract")
@@ -16,6 +18,7 @@ parser.add_argument("--netlist", type=Path, required=True, help="for the ports a
 parser.add_argument("--def", dest="def_file", type=Path, required=True, help="for the die and the layers in use")
 parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"), help="for the pin plan")
 parser.add_argument("--limits", type=Path, default=Path("signoff/lionfish_cac.limits.toml"))
+parser.add_argument("--notes", type=Path, default=Path("doc/integration.rst"), help="for the M9 pairs of the IR drop section")
 parser.add_argument("--top", default="lionfish_cac")
 args = parser.parse_args()
 
@@ -25,7 +28,7 @@ def fail(reason):
     sys.exit(1)
 
 
-for path in (args.lef, args.netlist, args.def_file, args.settings, args.limits):
+for path in (args.lef, args.netlist, args.def_file, args.settings, args.limits, args.notes):
     if not path.is_file():
         fail(f"missing {path}")
 
@@ -40,6 +43,54 @@ for line in plan.group(1).splitlines():
     if match:
         pin_plan.append((match.group(1), match.group(2), match.group(3).split()))
 supply_layer = tomllib.loads(args.limits.read_text())["routing"]["top_supply_layer"]
+
+
+def setting(name):
+    match = re.search(rf"^set {name} ([\d.]+)\s*$", settings, re.M)
+    if not match:
+        fail(f"no {name} in {args.settings}")
+    return float(match.group(1))
+
+
+strap_width = setting("m9_strap_width")
+pair_gap = setting("m9_pair_gap")
+
+
+# M9 PAIRS OF THE NOTES
+# The centre of each pair, from the first column of the table in the IR drop section whose
+# heading starts with PAIR_HEADING.
+def section(text, title):
+    match = re.search(rf"^{re.escape(title)}\n-+\n(.*?)(?=^[^\n]+\n[-=~]{{3,}}\n|\Z)", text, re.M | re.S)
+    return match.group(1) if match else None
+
+
+def pair_centres(text):
+    lines = text.splitlines()
+    for index, line in enumerate(lines):
+        if not line.startswith(PAIR_HEADING) or index == 0 or not lines[index - 1].startswith("="):
+            continue
+        width = len(lines[index - 1].split()[0])
+        centres = []
+        for row in lines[index + 2:]:
+            if row.startswith("="):
+                return centres
+            cell = row[:width].strip()
+            if not cell or cell == "total":
+                continue
+            try:
+                centres.append(float(cell))
+            except ValueError:
+                fail(f"M9 pair '{cell}' of the IR drop table in {args.notes} is no number")
+        fail(f"the IR drop table in {args.notes} does not end")
+    return []
+
+
+ir_drop = section(args.notes.read_text(), "IR drop")
+if ir_drop is None:
+    fail(f"no section IR drop in {args.notes}")
+pairs = pair_centres(ir_drop)
+if not pairs:
+    fail(f"no table headed '{PAIR_HEADING}' in the IR drop section of {args.notes}")
 
 
 def planned(name):
@@ -145,6 +196,28 @@ for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
     if layers != {supply_layer}:
         problems.append(f"{name} is on {', '.join(sorted(layers)) or 'no layer'}, not on {supply_layer} alone")
 
+# M9 SUPPLY PINS
+# VDD lies west of the pair's centre and VSS east. A net that is not on the supply layer at all
+# has been reported above, and its pairs are not listed again.
+offsets = {"VDD": -(pair_gap + strap_width) / 2, "VSS": (pair_gap + strap_width) / 2}
+for name, offset in offsets.items():
+    straps = [shape for shape in pins.get(name, {}).get("shapes", []) if shape[0] == supply_layer]
+    if not straps:
+        continue
+    covered = set()
+    for _, x0, y0, x1, y1 in sorted(straps, key=lambda shape: shape[1]):
+        centre = (x0 + x1) / 2 - offset
+        if abs(x1 - x0 - strap_width) > EDGE_TOLERANCE:
+            problems.append(f"{name} pin at x {x0:g} to {x1:g} um is {x1 - x0:g} um wide, not {strap_width:g}")
+        near = [index for index, pair in enumerate(pairs) if abs(pair - centre) <= PAIR_TOLERANCE]
+        if near:
+            covered.update(near)
+        else:
+            problems.append(f"{name} pin at x {x0:g} to {x1:g} um belongs to no listed M9 pair (centre {centre:.3f} um)")
+    for index, pair in enumerate(pairs):
+        if index not in covered:
+            problems.append(f"M9 pair at {pair:g} um has no {name} pin")
+
 # OBSTRUCTIONS
 for layer in sorted(used_layers - obstructed, key=lambda name: int(name[1:])):
     problems.append(f"no obstruction on {layer}, which the layout uses")
@@ -157,4 +230,4 @@ if problems:
 signal_count = len(pins) - len(supplies)
 metals = sorted(used_layers, key=lambda name: int(name[1:]))
 print(f"handoff LEF: PASS {signal_count} signal pins for {len(ports)} ports on their planned edges and layers, "
-      f"VDD and VSS on {supply_layer}, obstructions on {metals[0]} to {metals[-1]} ({args.lef})")
+      f"VDD and VSS on {supply_layer} at the {len(pairs)} listed pairs, obstructions on {metals[0]} to {metals[-1]} ({args.lef})")

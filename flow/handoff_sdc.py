@@ -64,7 +64,7 @@ def read_arrivals(path):
         mode, corner, clock, early, late, count = line.split()
         if int(count) == 0:
             fail(f"{clock} reaches no register at {corner} in {mode}")
-        arrivals[(mode, corner, clock)] = (float(early), float(late))
+        arrivals[(mode, corner, clock)] = (float(early), float(late), int(count))
     return arrivals
 
 
@@ -131,12 +131,14 @@ def port_budgets(limits, mode, arrivals):
         "# stand against the clock pin, moved by the mean arrival on the final layout as sign-off moves them:",
         "# each -max figure by the late arrival at SS, for setup, and each -min figure by the early arrival",
         "# at FF, for hold. Setup at FF and hold at SS are then off by the difference between the corners,",
-        "# tighter for inputs and looser for outputs. Mean arrivals in ps:",
-        "#   clock      SS early  SS late  FF early  FF late",
+        "# tighter for inputs and looser for outputs. Mean arrivals in ps, over the registers that",
+        "# OpenSTA clocks on the rising edge in this mode:",
+        "#   clock      SS early  SS late  FF early  FF late  registers",
     ]
     for clock in ("clk", "cfg_clk"):
         slow, fast = arrivals[(mode, "ss", clock)], arrivals[(mode, "ff", clock)]
-        lines.append(f"#   {clock:<9} {slow[0]:8.1f} {slow[1]:8.1f} {fast[0]:9.1f} {fast[1]:8.1f}")
+        count = f"{slow[2]}" if slow[2] == fast[2] else f"{slow[2]} and {fast[2]}"
+        lines.append(f"#   {clock:<9} {slow[0]:8.1f} {slow[1]:8.1f} {fast[0]:9.1f} {fast[1]:8.1f}  {count:>9}")
     lines.append("")
     for title, clock, inputs, outputs in GROUPS[mode]:
         slow_late = arrivals[(mode, "ss", clock)][1]
