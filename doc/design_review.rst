@@ -242,3 +242,90 @@ project before the work, and five faults were found.
      - the scan flush on the 1.1 netlist (unused spare flops left out by
        connection); ``make test-scan-flush-spare`` (one spare flop put to
        use off the chains, refused)
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, pins, outline, regions, clocks, constraints and
+spare-cell plan of 1.1 and redraws the power grid and the places of the
+register files' clock cells, to win IR margin and to mend the hand-off's
+shift-mode constraints. Its plan was read against the requirements, the
+locked limits and the released 1.1 project before the work, and five
+faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The M9 straps are the block's supply pins. The 1.1 notes give the
+       chip twelve pairs per rail at fixed x positions. A grid that moves
+       or adds a pair leaves a chip grid drawn to those notes landing on
+       no strap, and the drop under an unfed pair is unbounded.
+     - high
+     - 1.2 may move pairs. The integration and release notes give each
+       pair's position and current per rail, and the hand-off LEF check
+       reads the pairs from the integration notes' table and holds the
+       abstract's M9 pins to it.
+     - ``make check-handoff-lef`` on the 1.2 abstract; ``make
+       test-handoff-lef`` (the VDD strap of the pair at 80.78 um moved
+       2 um, refused)
+   * - F2
+     - The shift-mode miss of 1.1 was put down to sign-off's reference
+       register. With about 7,000 registers over 16 ps of skew the
+       register nearest the mean lies within hundredths of a picosecond of
+       it, so that cannot explain 2.3 ps.
+     - high
+     - The arrivals were measured in the check's own timer session. There
+       the kit's clock gates, held open by ``scan_en``, pass no rising
+       edge, so the check's sign-off side counted 12 registers, not the
+       7,039 that sign-off's timer and the router clock. The check's
+       sessions now read copies of the gates' Liberty in which a held-open
+       gate passes the clock, and the stand-alone file stays on the mean
+       of all registers. The 2 ps tolerance is unchanged.
+     - run record "Hand-off clock arrivals in shift mode"; ``make handoff``
+       and ``make test-handoff`` on the 1.2 layout
+   * - F3
+     - Setup over five layouts of this RTL read +19.2 to +33.0 ps, the
+       router's extraction reads about 8 ps tighter than sign-off's, and
+       hold repair only mends hold below +10 ps, so a floor above that is
+       not aimed at.
+     - medium
+     - Setup is judged after the hold stage with sign-off's extraction, at
+       least release 1.0's +26.7 ps at SS. Hold is held to the hold
+       stage's own target, +10 ps at FF. The ``m_axis_tready`` cone's
+       margin is measured.
+     - sign-off slack on the 1.2 layout (+27.7 ps, +10.7 ps) and the
+       table against 1.1 in the run record "Layout of release 1.2"
+   * - F4
+     - The 1.1 trial moved one pair and widened the next span to 24.3 um,
+       which put the register files' clock gate 9.9 um from a strap. That
+       gate stands beside its trunk tap's driver, with 10.3 ps of
+       insertion headroom.
+     - medium
+     - A pair at the start of each row stretch beside a macro, the pitch
+       counted from it (19.73 um east of the array). After the tree is
+       built the root gate, its feeding buffer and the trunk's first
+       buffer move together under the nearest pair. The tap search weighs
+       the gate's distance to the stacks. The buffers that drive the
+       register files stand under the first pair east of their macro.
+     - sign-off ir with each clock cell's drop and stack distances
+       (``make ir-cells``, run record "Layout of release 1.2"); ``make
+       clock-report`` (237.0 ps mean at SS); ``make test-pdn-stacks``
+   * - F5
+     - Taking 27 mW of register-file power out of the analysis left the
+       worst drops on the same clock cells, so the margin was held against
+       the wrong sensitivity. What raises them is the clock cells' own
+       load.
+     - medium
+     - The plan and the integration notes state that the drop follows the
+       clock cells' load and give the load that the margin holds (an
+       estimate).
+     - sign-off ir on the 1.2 layout with the drop on each register-file
+       clock cell (run record "Layout of release 1.2"); integration notes,
+       IR drop

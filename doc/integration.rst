@@ -127,9 +127,15 @@ Port budgets
 
 The stream ports' budgets are the specification's, taken from the mean
 clock arrival at the block's registers; the stand-alone constraints give them
-as numbers against the clock pin. The slack is the worst of each group in
-flat timing of the final layout with the hand-off parasitics, setup at SS
-and hold at FF (``make handoff``, run record "Hand-off views of the
+as numbers against the clock pin. The mean is taken over every register of
+the clock in both modes (7,039 on ``clk``, 1,804 on ``cfg_clk``), in OpenSTA
+with one corner and one mode a session. With the kit's clock gate views,
+OpenSTA passes no rising edge through a gate that ``scan_en`` holds open, so
+the hand-off's OpenSTA sessions read copies of those views without the
+condition on the gates' fall arc, as sign-off's timer does (run record
+"Hand-off clock arrivals in shift mode"). The slack is the worst of each
+group in flat timing of the final layout with the hand-off parasitics, setup
+at SS and hold at FF (``make handoff``, run record "Hand-off views of the
 block").
 
 =================================  ===========  ============  ===========
@@ -200,43 +206,60 @@ M9 supply pins to the cells at full load, with ideal supplies at the pins,
 as sign-off measures it. The chip's grid, bumps and package above the pins
 are not part of it and need a budget of their own, which the chip team sets.
 
-=====  ================  =================================================
-rail   worst drop        where
-=====  ================  =================================================
-VSS    13.9 mV (1.99%)   (58.91, 75.60) um, a buffer of the register
-                         files' clock at the west end of a row beside the
-                         array
-VDD    10.8 mV (1.55%)   (58.91, 40.23) um, another buffer of the same
-                         clock, at the same kind of place
-=====  ================  =================================================
+=====  ===============  ==================================================
+rail   worst drop       where
+=====  ===============  ==================================================
+VDD    7.0 mV (1.00%)   (11.91, 62.64) um, a repair buffer in the input
+                        strip west of the array, 6.0 um from a VDD stack
+VSS    6.5 mV (0.93%)   (154.66, 40.50) um, a trunk buffer of the clock
+                        tree between the two eastern pairs, 6.4 um from a
+                        VSS stack
+=====  ===============  ==================================================
 
-These buffers drive the register files' clock pins and draw their current
-through the rails from the nearest M9 pair, 6 to 10 um away. Everywhere else
-the drop is lower. The block draws 96.7 mA from each rail at full load
-(estimate). The chip must deliver this current to the twelve M9 pins of each
-rail of every instance, as below, with its own drop on top of the block's.
+The register files' clock cells stand under M9 pairs: the nine buffers
+that drive their clock pins within 2.4 um of a stack of each net, and the
+register files' clock gate and the root gate within 1.9 um. They drop
+5.1 mV at most. Each buffer drives the 50 fF of its register file's two
+clock pins and draws about 56 uA, and its drop follows that load. A linear
+estimate from the drop and current of the worst of them puts its drop at
+the 2% limit with about 3.5 times that load (175 fF for each register file)
+and at 1.8% with about 3.1 times (155 fF). This is an estimate, not a run.
+The register files' own current flows through the pairs over the array
+columns and does not raise these drops.
+
+The block draws 96.75 mA from each rail at full load (estimate). The chip
+must deliver this current to the twelve M9 pins of each rail of every
+instance, as below, with its own drop on top of the block's.
 
 ==============  ===========  ===========  =====================================
 M9 pair, x um   VDD, mA      VSS, mA      feeds
 ==============  ===========  ===========  =====================================
-7.2             1.96         2.01         input strip
-18.4            25.82        25.88        register file column 1 and its rows
-26.9            0.59         0.56         column channel
-35.3            25.78        25.80        register file column 2 and its rows
-43.8            0.71         0.68         column channel
-52.2            25.70        25.67        register file column 3 and its rows
-67.2            2.45         2.70         window, west
-85.9            2.13         2.14         window
-104.6           2.32         2.38         window
-123.3           2.29         2.23         window, east
-142.0           2.80         3.01         interpolators
-160.7           4.17         3.67         fringe stage, output FIFO
-total           96.74        96.74
+7.18            1.57         1.60         input strip
+18.44           25.74        25.77        register file column 1 and its rows
+26.87           0.52         0.54         column channel
+35.34           25.79        25.79        register file column 2 and its rows
+43.77           0.64         0.63         column channel
+52.24           25.75        25.74        register file column 3 and its rows
+61.05           1.89         2.10         register files' clock buffers,
+                                          window, west
+80.78           2.22         2.24         clock root, window
+100.52          2.43         2.50         window
+120.25          2.52         2.44         window, east
+139.98          2.96         3.20         interpolators
+159.72          4.74         4.20         fringe stage, output FIFO
+total           96.75        96.75
 ==============  ===========  ===========  =====================================
 
-Each pair is a VDD strap and a VSS strap 1.6 um wide, 1.04 um apart, over
-the full height of the block. The three pairs over the register file columns
-carry the register files' current, about four fifths of the total.
+Each pair is a VDD strap to the west and a VSS strap to the east, 1.6 um
+wide and 1.04 um apart, over the full height of the block, and the table
+gives the x of its centre. ``make check-handoff-lef`` holds the abstract's
+M9 pins to this table within 0.01 um, so a grid that moves a pair must
+change the table too. The three pairs over the register file columns carry
+the register files' current, about four fifths of the total. Release 1.2
+moved the six eastern pairs: the first now stands at the start of the rows
+beside the array, and the others follow at 19.73 um (1.1: 67.15 to 160.73
+um at 18.72 um). The figures are from the whole sign-off run of 1.2
+(``make ir-pairs``, ``make ir-cells``).
 
 Spare cells
 -----------
@@ -303,12 +326,12 @@ Not in the block, and not checked
   timing view.
 - No metal fill beyond the layout's own fill cells, and no density check.
 - DRC ran on sampled windows of the die (run record "DRC over the die").
-- In shift mode the stand-alone constraints time ``s_axis_tvalid`` 2.3 ps
-  more pessimistically than sign-off's constraints, against the 2 ps that
-  the hand-off check allows, so that check fails on this one port. Sign-off
-  takes the budget from one register near the mean clock arrival, 2.26 ps
-  later at FF than the mean of all registers that the stand-alone
-  constraints use. Every other port matches within 0.5 ps.
+- With the kit's clock gate views, plain OpenSTA disables the gates'
+  unconditioned clock arc when ``scan_en`` is 1, and leaves every register
+  behind a gate unclocked in shift mode (all but 12 of the 7,039 ``clk``
+  registers and 872 of the 1,804 ``cfg_clk`` registers). Chip timing of
+  shift mode in OpenSTA must read the views without the condition on the
+  gates' fall arc, as the block's hand-off check and sign-off do.
 - LVS traced the GDS's metal and vias to every pin. No device was
   extracted, because ASAP7 has no LVS deck.
 - Crosstalk and signal integrity were not analysed. Electromigration was
