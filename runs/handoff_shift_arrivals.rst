@@ -172,6 +172,38 @@ the VDD strap of the pair at 67.15 um 2 um east::
 A net that is off M9 altogether (VSS here) is reported once, not at each of
 its pairs.
 
+On the 1.2 layout
+-----------------
+
+``make handoff`` and ``make test-handoff`` on the 1.2 layout (``170932a``,
+4 threads, beside other runs):
+
+::
+
+    handoff LEF: PASS 162 signal pins for 162 ports on their planned edges and layers, VDD and VSS on M9 at the 12 listed pairs, obstructions on M1 to M9
+    handoff constraints func: PASS 284 port checks within 2 ps (largest 0.56 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
+    handoff constraints shift: PASS 300 port checks within 2 ps (largest 0.56 ps), 0 bounded ones timed in both, 20 untimed in both, of 320
+    handoff model func: PASS 266 port checks within 2 ps (largest 1.99 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
+
+The wrong abstract of ``make test-handoff`` now moves the VDD strap of the
+pair at 80.78 um, since 1.2 has no pair at 67.15 um, and every wrong view
+is refused as before.
+
+The model check passes with 0.01 ps to spare, on ``cfg_load``: setup at SS
+reads 4185.30 ps flat and 4183.31 ps through the model, hold at FF 76.26 and
+77.74 ps (1.1: within 0.33 ps). Both are register checks on the ring's load
+select. The port's only load, a repair buffer, stands 44 um from the pin on
+1.2 (about 30 um on 1.1), and the two timings treat that wire differently.
+Flat timing drives the extracted network from the driving cell, so the
+wire's delay goes into the cell's delay. The model is written with an ideal
+ramp at the pin, adds the wire's delay (3.4 ps at SS) and a slower slew at
+the buffer, and the wrapper's driving cell then sees only the lumped
+6.85 fF. Replaying the model writer's view in OpenSTA gave the table value
+within 0.06 ps. Through the model, setup is 2.0 ps pessimistic and hold
+1.5 ps optimistic against 76 ps of slack. The check and its tolerance stay
+as they are; a longer wire on a later layout would fail it for this reason,
+and the remedy then is a buffer at the pin.
+
 What went unchecked
 -------------------
 

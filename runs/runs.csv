@@ -31,3 +31,6 @@ grid_trial_1_1,b8b233b,signoff,22.7,0,12.0,,,19784,52356,first M9 pair 1 um into
 eco_trial_1_1,7be6ff8,eco,33.0,0,11.8,,0,19784,52417,metal-only ECO trial (frame parity on bit 60) on the 1.1 release layout: 11 spares, 36 pins, 22 nets; frozen equiv rtl bench slack pass; not committed as an ECO (runs/eco_metal_trial.rst)
 release_1_1,e4cacd4,signoff,33.0,0,12.1,,0,19784,52417,make signoff from a clean clone (59 min) and signoff --release (25 min): both SIGNOFF PASS, 28 checks, record matched; own checks pass; layout identical to the working build (runs/release_1_1.rst)
 drc_draws_1_1,e4cacd4,signoff,,,,,0,19784,52417,sign-off drc with seeds 1 to 14 and the default draw on the 1.1 GDS: 192 of 234 windows read; no rule beyond a stock block's (runs/drc_windows.rst)
+grid_1_2_halo,dc11bb9,signoff,35.1,0,6.0,,,19784,54644,uncommitted trial script in a separate tree: first M9 pair east of the array against the SRAM halo and the root gate moved before the tree; 160 VDD stacks not drawn (IR 4.55% VDD) and clk insertion 255.2 ps; partial runs ir and slack (runs/layout_1_2.rst)
+signoff_1_2,e0e9211,signoff,27.7,0,10.7,,0,19784,54989,whole sign-off with --record on the 1.2 layout: 28 passed; IR 1.00% VDD 0.93% VSS; clk insertion 237.0 ps; own checks pass (runs/layout_1_2.rst)
+eco_trial_1_2,170932a,eco,27.7,0,10.8,,0,19784,54989,metal-only ECO trial (frame parity on bit 60) on the 1.2 layout: 9 spares, 30 pins, 20 nets; whole ECO sign-off 29 passed with record missing, then --record (runs/eco_metal_trial_1_2.rst)
