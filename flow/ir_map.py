@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import re
 import struct
 import sys
 import zlib
 from pathlib import Path
 
 import numpy
+
+from m9_straps import read_straps
 
 VOLTS = 0.7
 
@@ -32,20 +33,7 @@ height = int(round((y1 - y0) * args.scale))
 gap = 12
 
 # STRAPS
-straps = {"VDD": [], "VSS": []}
-with args.def_file.open() as stream:
-    net = None
-    for line in stream:
-        if line.startswith("END SPECIALNETS"):
-            break
-        name = re.match(r"\s*-\s+(VDD|VSS)\b", line)
-        if name:
-            net = name.group(1)
-        match = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) \d+ \) \( \d+ \d+ \)", line)
-        if match and net:
-            half = int(match.group(1)) / 2000.0
-            centre = int(match.group(2)) / 1000.0
-            straps[net].append((centre - half, centre + half))
+straps = read_straps(args.def_file)
 if not straps["VDD"] or not straps["VSS"]:
     fail(f"no M9 straps in {args.def_file}")
 

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import re
 import sys
 from pathlib import Path
+
+from m9_straps import read_straps
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--ir", type=Path, required=True, help="sign-off's ir folder, with NET.current.csv")
@@ -17,20 +18,7 @@ def fail(reason):
 
 
 # STRAPS
-straps = {"VDD": [], "VSS": []}
-with args.def_file.open() as stream:
-    net = None
-    for line in stream:
-        if line.startswith("END SPECIALNETS"):
-            break
-        name = re.match(r"\s*-\s+(VDD|VSS)\b", line)
-        if name:
-            net = name.group(1)
-        match = re.search(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) \d+ \) \( \d+ \d+ \)", line)
-        if match and net:
-            half = int(match.group(1)) / 2000.0
-            centre = int(match.group(2)) / 1000.0
-            straps[net].append((centre - half, centre + half))
+straps = read_straps(args.def_file)
 if len(straps["VDD"]) != len(straps["VSS"]) or not straps["VDD"]:
     fail(f"{len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS straps on M9 in {args.def_file}")
 
