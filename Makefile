@@ -564,15 +564,32 @@ ir-map:
 	python3 flow/ir_map.py --ir $(IR_RUN)/ir --def $(FLOW_BUILD)/final.def --window 40 100 0 122.58 --scale 6 \
 		--out $(CHECKS)/ir/ir_map.png
 
+# The drop with a heavier load on the register files' clock: sign-off's ir on the final layout with
+# a run-time copy of the register file's view whose clock pins are IR_LOAD_SCALE times the kit's
+# 25 fF, then the clock cells' drops. The ir verdict at that load is a measurement, so a FAIL of
+# the limit does not stop the target; a run that ends otherwise does.
+IR_LOAD_SCALE ?= 3.5
+IR_LOAD := $(BUILD)/ir_load/x$(IR_LOAD_SCALE)
+IR_LOAD_RUN := $(BUILD)/signoff/ir_load_x$(IR_LOAD_SCALE)
+ir-load: $(FLOW_BUILD)/final.def
+	python3 flow/ir_load_trial.py --lib $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib --config $(SIGNOFF_CONFIG) \
+		--scale $(IR_LOAD_SCALE) --out $(IR_LOAD)
+	signoff run $(IR_LOAD)/$(TOP)_rfclk.toml --only ir --out $(IR_LOAD_RUN) > $(IR_LOAD)/signoff.log 2>&1 || true
+	tail -4 $(IR_LOAD)/signoff.log
+	grep -Eq '^SIGNOFF (PARTIAL|FAIL) $(TOP)-rfclk \(not signed off\): [01] passed; (failed: ir; )?not run: ' \
+		$(IR_LOAD)/signoff.log
+	$(MAKE) ir-cells IR_RUN=$(IR_LOAD_RUN) CHECKS=$(IR_LOAD)/checks \
+		CHECK_LIBERTY_TT="$(CHECK_CELLS_TT) $(IR_LOAD)/fakeregfile_128x64.lib"
+
 test-checks: test-scan-flush test-scan-flush-spare test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
 
-.PHONY: checks test-checks ir-cells ir-pairs ir-map scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
+.PHONY: checks test-checks ir-cells ir-pairs ir-map ir-load scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
 	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x
 
 # METAL-ONLY ECO
 # A change after release is a folder of patches to rtl/ and tb/ (for patch -p1), a script map.tcl
 # that wires it onto the spare cells of the released layout, and its own sign-off entries in
-# signoff.toml, as eco/README.rst describes. The frozen RTL and bench stay as they are: the patches
+# signoff.toml, as the notes "Metal-only ECOs" in eco/ describe. The frozen RTL and bench stay as they are: the patches
 # go to copies in the ECO's own build folder, and the layout starts from the released final
 # database in $(ECO_START), which is never rebuilt from here.
 # make eco-metal ECO=eco/NAME, then make eco-signoff ECO=eco/NAME

@@ -324,8 +324,10 @@ faults were found.
        load.
      - medium
      - The plan and the integration notes state that the drop follows the
-       clock cells' load and give the load that the margin holds (an
-       estimate).
+       clock cells' load and give the load that the margin holds, measured
+       by sign-off's ir with heavier clock pins on the register files.
      - sign-off ir on the 1.2 layout with the drop on each register-file
-       clock cell (run record "Layout of release 1.2"); integration notes,
-       IR drop
+       clock cell (run record "Layout of release 1.2"); ``make ir-load`` at
+       3.5, 4.0 and 4.5 times the clock pins' load: 2% holds to about 4
+       times (run record "IR drop against the register files' clock
+       load"); integration notes, IR drop

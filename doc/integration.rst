@@ -220,12 +220,17 @@ The register files' clock cells stand under M9 pairs: the nine buffers
 that drive their clock pins within 2.4 um of a stack of each net, and the
 register files' clock gate and the root gate within 1.9 um. They drop
 5.1 mV at most. Each buffer drives the 50 fF of its register file's two
-clock pins and draws about 56 uA, and its drop follows that load. A linear
-estimate from the drop and current of the worst of them puts its drop at
-the 2% limit with about 3.5 times that load (175 fF for each register file)
-and at 1.8% with about 3.1 times (155 fF). This is an estimate, not a run.
-The register files' own current flows through the pairs over the array
-columns and does not raise these drops.
+clock pins and draws about 56 uA, and its drop follows that load. Sign-off's
+ir was run on this layout with the register files' clock pins made heavier
+in a copy of their view (``make ir-load``): the block stays within 2% with
+up to about 4 times that load (1.97% at 200 fF for each register file;
+2.17% and a failed ir at 225 fF), and within 1.8% with up to about 3.6
+times (180 fF), the worst drop then on the VSS rail of the buffers of the
+array's east column (run record "IR drop against the register files' clock
+load"). A register file view with larger clock pins, or an ECO that adds
+load to those nets, must stay inside that. The register files' own current
+flows through the pairs over the array columns and does not raise these
+drops.
 
 The block draws 96.75 mA from each rail at full load (estimate). The chip
 must deliver this current to the twelve M9 pins of each rail of every
