@@ -87,6 +87,105 @@ Weaknesses and misses
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
 
+Release 1.2
+-----------
+
+Release 1.2 is built from commit ``170932a``. It keeps the RTL, signal
+pins, outline, floorplan regions, clocks, constraints and spare cells of
+1.1, and redraws the M9 grid east of the array with the register files'
+clock cells under it, so every base layer is new. Later fixes are
+metal-only ECOs on its final database.
+
+What changed
+~~~~~~~~~~~~
+
+- The six M9 pairs east of the array moved. The first stands at the start
+  of the rows beside the array and the others follow 19.73 um apart. The
+  chip must feed these positions:
+
+  =======  =========================  =========================
+  pair     1.1, x um                  1.2, x um
+  =======  =========================  =========================
+  1 to 6   7.18, 18.44, 26.87,        unchanged
+           35.34, 43.77, 52.24
+  7        67.15                      61.05
+  8        85.86                      80.78
+  9        104.58                     100.52
+  10       123.30                     120.25
+  11       142.02                     139.98
+  12       160.73                     159.72
+  =======  =========================  =========================
+
+  The integration notes give each pair's current per rail, and the
+  hand-off LEF check holds the abstract's M9 pins to that list.
+- The buffers that drive the register files' clock pins stand under the
+  first pair east of their macro, and the clock tree's root gate, the
+  register files' clock gate and the trunk's first buffer under a pair.
+  The worst IR drop fell from 1.99% to 1.00% (VDD) and 0.93% (VSS), and
+  it stays within 2% with up to about 4 times the register files' present
+  clock load (run record "IR drop against the register files' clock
+  load").
+- The hand-off check's timing sessions read copies of the kit's clock gate
+  views in which a gate held open by ``scan_en`` passes the clock, as
+  sign-off's timer does. The stand-alone shift-mode constraints now agree
+  with sign-off's within 0.43 ps, and ``make handoff`` passes.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit with an empty ``build/``, one
+``make signoff`` rebuilt the block from the RTL to GDS in 50 minutes and
+ended ``SIGNOFF PASS lionfish_cac: 28 passed``, with the sign-off record
+matched and every goal met, and every own check passed on the same netlist.
+``signoff run signoff/lionfish_cac.toml --release`` on the same build also
+ended ``SIGNOFF PASS``. The final DEF, netlist and GDS were identical byte
+for byte to those of the working build. The runs are in the run record
+"Release 1.2 runs".
+
+==============================  ==========================  ==========  ==========
+figure                          specification               1.1         1.2
+==============================  ==========================  ==========  ==========
+setup, func, SS, 5% OCV         slack >= 0 at 943 ps        +33.0 ps    +27.7 ps
+hold, func, FF                  slack >= 0                  +12.1 ps    +10.7 ps
+placed cells                    about 50,000                52,417      54,989
+spare cells                     1.5 to 2% of placed cells   1.77%       1.69%
+IR drop at full load, VDD       2% per rail                 1.55%       1.00%
+IR drop at full load, VSS       2% per rail                 1.99%       0.93%
+register files in IR analysis   27 mW at least              53.6 mW     53.6 mW
+idle ratio                      15% at most                 3.5%        3.7%
+SLVT share                      25% at most                 9.3%        10.2%
+clk insertion, SS mean          250 ps budget               239.7 ps    237.0 ps
+die area                        21,037 um2 at most          21,036 um2  21,036 um2
+==============================  ==========================  ==========  ==========
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The same views as 1.1, from the 1.2 final database, and ``make handoff``
+passes. The abstract's M9 pins stand at the pairs listed above and in the
+integration notes. The stand-alone constraints agree with sign-off's within
+0.56 ps in both modes, now that the check's own timing sessions clock the
+registers behind clock gates held open in shift mode (run record "Hand-off
+clock arrivals in shift mode"). The timing models agree with flat timing
+within 1.99 ps, on ``cfg_load``, whose wire to its first buffer the model
+times a little differently; elsewhere within 0.41 ps.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The register files' clock leads the registers by 16.6 ps, not the 40 ps
+  aimed at, because the tree builder put the root gate further from the
+  array. Hold into the register files took 1,833 hold cells at the tree
+  stage, and setup keeps release 1.0's margin by 1.0 ps.
+- DRC was judged on sampled windows: nine draws read 174 of the die's 234
+  windows (run record "Layout of release 1.2").
+- LVS without device extraction, no register file layout, typical-only
+  register file timing, one RC model, the power-up reset order and the
+  surviving mutants stand as in 1.1.
+- The ECO stage was tried on a copy of the 1.2 layout with a deliberate
+  change and passed the ECO's whole sign-off (run record "Metal-only ECO
+  trial on release 1.2"). No ECO is applied.
+
 Release 1.1
 -----------
 

@@ -3,9 +3,9 @@ DRC over the die
 
 Runs: ``signoff run signoff/lionfish_cac.toml --only drc --seed N -j 3``,
 each with its own ``--out``, for N = 1 to 21, and the default draw (seed 0) of
-the whole run of ``runs/eco_hold.rst``, all on the final GDS of the layout of
+the whole run of the run record "ECO stage with a hold target", all on the final GDS of the layout of
 ``daf5cf9`` (``final.gds`` ``38fa8dbb...``). The release build of
-``runs/release_1_0.rst`` wrote a GDS identical to it byte for byte.
+the run record "Release 1.0 runs" wrote a GDS identical to it byte for byte.
 
 The kit has no sign-off deck, so the sign-off runs the flow's KLayout deck on
 windows of about 10 um cut out of the die: 47 of the 234 windows a run, drawn

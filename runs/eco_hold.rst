@@ -9,7 +9,7 @@ of the workload run), 25 minutes, and the own checks on the same netlist.
 The layout of ``ebedb5f`` passed sign-off with hold at FF met by 5.5 ps. The
 worst hold paths were scan links, a flop's output wired straight to the next
 flop's scan input across two clock-gate branches, with no hold buffer
-(``runs/timing_record.rst``). Repair at the tree stage aimed at 10 ps, but
+(the run record "Timing record of the signed-off layout"). Repair at the tree stage aimed at 10 ps, but
 routing took the margin, and the ECO stage acted only on a negative slack,
 so routing's +6.3 ps stood.
 
@@ -62,7 +62,7 @@ DRC markers judged             0               0
 =============================  ==============  ==============
 
 The power and IR figures of ``ebedb5f`` are those of the busy window
-measured in ``runs/power_basis.rst``; the recorded whole-run figure of that
+measured in the run record "Power basis of the idle ratio"; the recorded whole-run figure of that
 layout was 51.88 mW and 0.90%. The record check had nothing to compare,
 since this run wrote ``runs/signoff.csv`` anew.
 
@@ -90,4 +90,4 @@ Not checked
 - The hold repair takes the fast corner with the platform's one RC model;
   there is no minimum-RC extraction.
 - DRC was judged on the 47 windows of the default draw; the other draws are
-  in ``runs/drc_windows.rst``.
+  in the run record "DRC over the die".

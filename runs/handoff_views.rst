@@ -10,12 +10,12 @@ flat timing of the same layout. Every tool run takes 4 threads.
 
 Run: ``make handoff`` and ``make test-handoff`` on the layout of ``daf5cf9``
 (the ECO stage with a hold target), the layout that the whole sign-off run of
-``runs/eco_hold.rst`` passed, 11.1 and 2.0 minutes. The runs read a copy of
+the run record "ECO stage with a hold target" passed, 11.1 and 2.0 minutes. The runs read a copy of
 its ``11_final.odb``, DEF, netlist and GDS (the same DEF checksum,
 ``50cccf9a...``) through ``FLOW_BUILD``, with ``-o`` on the final database,
 so that other work could go on in ``build/flow``.
 
-The release build of ``c6735b5`` (``runs/release_1_0.rst``) ran ``make
+The release build of ``c6735b5`` (the run record "Release 1.0 runs") ran ``make
 handoff test-handoff`` again from its own final database in a clean clone,
 17.5 minutes: every check passed and every refusal failed as below, the SS
 model was identical byte for byte, and the comparison tables were the same.

@@ -135,4 +135,55 @@ specification's 50,000 and the area fell.
 DRC
 ---
 
-DRC
+``signoff run signoff/lionfish_cac.toml --only drc --seed N -j 2``, each with
+its own ``--out``, for N = 1 to 8, and the default draw of the whole run, all
+on the 1.2 GDS (``e17860b2``) as the second clean build of the run record
+"Release 1.2 runs" rebuilt it. Seeds 1 to 4 ran beside that build's
+release run and took 44 to 45 minutes each; seeds 5 to 8 ran four at a
+time alone and took 33 to 37. Every draw passed, with no marker of a rule
+beyond a stock block's; seed 1, for example::
+
+    PASS  drc          3 of 3 items passed, 2659 s
+            note: the deck ran on 47 of the die's 234 windows; --seed draws others
+            note: 25754 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The draws read these windows, counted with ``runs/drc_windows.py`` from the
+cut GDS files that each run leaves:
+
+==========  ================  ===============
+draws       windows read      windows left
+==========  ================  ===============
+1 (seed 0)  47                187
+2           80                154
+3           106               128
+4           124               110
+5           140               94
+6           155               79
+7           161               73
+8           167               67
+9           174               60
+==========  ================  ===============
+
+After nine draws 174 of the 234 windows had been read at least once (1.1:
+192 after 15 draws). Map of the die, north up, west left, ``#`` read and
+``.`` not read::
+
+    . . . # # # # # # # # # # # # # # #
+    . . . . . . # # # # # # # # # # # #
+    . # . . # . # # # # # # # # # # # #
+    . # . . # # # # # . # # # # # # # #
+    . . . . . # . # # # # # # # # # # .
+    . # . . # . # # # # # # # # # # # #
+    # # # # . # # # # # # # # . # # # #
+    # . # . . # # # # # # # # # # # # #
+    . # . # # . # # # # . # # # # # . #
+    . . . . . . # # # # # # . # # # # #
+    . # . . . . # . # # # # # # # # # #
+    . . # . . . # # # # # # # # # # # #
+    . # # . # . # # # # # # # # # # . #
+
+The windows never drawn lie mostly over the register file array and the
+input strip, where the draw's weight by wire count is lowest, as on 1.1
+(run record "DRC over the die"): 51 of the 60 lie in the six west columns.
+The six M9 pairs that moved stand in the seventh to the seventeenth columns
+from the west (x 61 to 160 um), where 135 of the 143 windows were read.

@@ -106,7 +106,7 @@ Commands
 --------
 
 - Sign-off as set: ``signoff run signoff/lionfish_cac.toml --out
-  build/signoff/full --record`` (``runs/signoff_pass.rst``). A second whole
+  build/signoff/full --record`` (the run record "Whole sign-off: pass"). A second whole
   run on the same layout gave the same power figures to the last digit. The
   split of the macros is the sum of ``power/instances.tsv`` by cell.
 - Busy window: ``signoff run busy.toml --only power,ir -j 4 --out

@@ -13,7 +13,7 @@ this machine (15 cores, 47 GB):
    build/signoff/release`` on the same build. 20 minutes 17 seconds, at
    most 7.4 GB, exit 0.
 3. ``make handoff test-handoff`` on the same build. 17 minutes 28 seconds,
-   exit 0 (``runs/handoff_views.rst``).
+   exit 0 (the run record "Hand-off views of the block").
 
 Other work ran on the machine at the same time, so the durations are long
 against a quiet machine. The layout stages took 4.8 minutes in all; clock
@@ -24,7 +24,7 @@ tree, routing and the ECO stage were the longest::
     stage 10_eco runtime 51.2 s
 
 The final DEF, netlist and GDS were identical byte for byte to those of the
-working build on which ``runs/eco_hold.rst`` recorded the figures, so the
+working build on which the run record "ECO stage with a hold target" recorded the figures, so the
 record check had the same figures to compare.
 
 Sign-off
@@ -99,7 +99,7 @@ Not checked
 -----------
 
 - DRC was judged on the 47 windows of the default draw in each run; over
-  22 draws 194 of the die's 234 windows were read (``runs/drc_windows.rst``).
+  22 draws 194 of the die's 234 windows were read (the run record "DRC over the die").
 - LVS traced metal and vias without device extraction, and the register
   files are black boxes with no layout.
 - Power, IR drop and every path through a register file rest on the macro's
