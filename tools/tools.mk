@@ -55,7 +55,7 @@ LAYOUT_LIBERTY := $(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*)) $(LIBERTY)
 EQ_LIBERTY := [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(LAYOUT_LIBERTY),'$(lib)')))]
 eq_reference = $(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(LIBERTY)) $(1) \
-	--findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL)
+	--findings $(2)/in/findings.txt -o $(2)/in/reference.v $(or $(3),$(RTL))
 eq_run = grep -E '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/findings.txt || true; \
 	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml
 
@@ -67,17 +67,42 @@ equivalence: $(SYNTH_NETLIST)
 	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/synth.yaml > $(BUILD)/equivalence/synth/job.yaml
 	$(call eq_run,$(BUILD)/equivalence/synth)
 
-# A stitched netlist from layout: make equivalence-scan SCAN_NETLIST=build/...v
+# A stitched netlist from layout: make equivalence-scan SCAN_NETLIST=build/...v [EQ_SCAN=folder]
+EQ_SCAN ?= $(BUILD)/equivalence/scan
 equivalence-scan: $(SYNTH_NETLIST)
 	test -f "$(SCAN_NETLIST)"
-	rm -rf $(BUILD)/equivalence/scan && mkdir -p $(BUILD)/equivalence/scan/in
-	$(call eq_reference,--remove-port scan_out,$(BUILD)/equivalence/scan)
-	python3 tools/eqcheck/drop_outputs.py $(SCAN_NETLIST) $(BUILD)/equivalence/scan/in/netlist.v $(TOP) scan_out
-	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/scan/in/stages
-	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/scan.yaml > $(BUILD)/equivalence/scan/job.yaml
-	$(call eq_run,$(BUILD)/equivalence/scan)
+	rm -rf $(EQ_SCAN) && mkdir -p $(EQ_SCAN)/in
+	$(call eq_reference,--remove-port scan_out,$(EQ_SCAN))
+	python3 tools/eqcheck/drop_outputs.py $(SCAN_NETLIST) $(EQ_SCAN)/in/netlist.v $(TOP) scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_SCAN)/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/scan.yaml > $(EQ_SCAN)/job.yaml
+	$(call eq_run,$(EQ_SCAN))
 
-.PHONY: sim equivalence equivalence-scan
+# A metal-only ECO's final netlist against its patched RTL, guided by the patched RTL's synthesis:
+# make equivalence-eco ECO=eco/NAME after make eco-metal ECO=eco/NAME
+equivalence-eco:
+	test -f $(ECO_BUILD)/final.v -a -d $(ECO_BUILD)/synth/stages -a -n "$(wildcard $(ECO_SOURCE)/rtl/*.v)"
+	rm -rf $(ECO_BUILD)/equivalence && mkdir -p $(ECO_BUILD)/equivalence/in
+	$(call eq_reference,--remove-port scan_out,$(ECO_BUILD)/equivalence,$(wildcard $(ECO_SOURCE)/rtl/*.v))
+	python3 tools/eqcheck/drop_outputs.py $(ECO_BUILD)/final.v $(ECO_BUILD)/equivalence/in/netlist.v $(TOP) scan_out
+	cp -r $(ECO_BUILD)/synth/stages $(ECO_BUILD)/equivalence/in/stages
+	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/scan.yaml > $(ECO_BUILD)/equivalence/job.yaml
+	$(call eq_run,$(ECO_BUILD)/equivalence)
+
+# The final netlist's check must refuse a wrong netlist: the port buffer of m_axis_tdata[0] turned
+# into an inverter, found as a difference at that port (about 11 minutes)
+EQ_WRONG := $(BUILD)/equivalence/final_inverted
+test-equivalence-final:
+	test -f $(FLOW_BUILD)/final.v
+	mkdir -p $(EQ_WRONG)
+	awk 'NR > 1 { if ($$0 ~ /\.Y\(m_axis_tdata\[0\]\)\);/) changed += sub(/^ BUFx2_/, " INVx2_", prev); print prev } \
+		{ prev = $$0 } END { print prev; if (changed != 1) exit 1 }' $(FLOW_BUILD)/final.v > $(EQ_WRONG).v
+	test "$$(diff $(FLOW_BUILD)/final.v $(EQ_WRONG).v | grep -c '^>')" = 1
+	! $(MAKE) equivalence-scan SCAN_NETLIST=$(EQ_WRONG).v EQ_SCAN=$(EQ_WRONG)
+	grep -q 'Verdict: NOT-EQUIVALENT' $(EQ_WRONG)/eqcheck.log
+	grep -q 'Found difference for PO: m_axis_tdata\[0\]' $(EQ_WRONG)/eqcheck.log
+
+.PHONY: sim equivalence equivalence-scan equivalence-eco test-equivalence-final
 
 # HAND-OFF
 # A hand-off script runs on 4 threads with its log beside the views, and takes the settings
