@@ -121,6 +121,11 @@ test-pdn-stacks: $(FLOW_BUILD)/1_floorplan.odb
 equivalence-placed: $(FLOW_BUILD)/7_place.odb
 	$(MAKE) equivalence-scan SCAN_NETLIST=$(FLOW_BUILD)/7_place.v
 
+# The final netlist (clock tree, repair and hold buffers, spares, fill) against the RTL, in a
+# folder of its own
+equivalence-final: $(FLOW_BUILD)/final.v
+	$(MAKE) equivalence-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v EQ_SCAN=$(BUILD)/equivalence/final
+
 # LAYOUT: CLOCK TREE TO GDS
 # The same stage scripts from the placed database on, each reading the one before it. Stages
 # from the clock tree on time the slow and the fast corner in both modes (flow/closing.tcl).
@@ -396,7 +401,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/fina
 ECOS = $(patsubst %/map.tcl,%,$(wildcard eco/*/map.tcl))
 signoff: $(FINAL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) checks reset-x-final clock-report $(FINAL_CHECKS)
+	$(MAKE) checks reset-x-final clock-report equivalence-final $(FINAL_CHECKS)
 	$(foreach eco,$(ECOS),$(MAKE) eco-metal eco-signoff ECO=$(eco) ECO_ONLY= && \
 		$(MAKE) scan-flush CHECK_NETLIST=$(BUILD)/eco/$(notdir $(eco))/final.v CHECKS=$(BUILD)/eco/$(notdir $(eco))/checks &&) true
 
@@ -583,7 +588,7 @@ ir-load: $(FLOW_BUILD)/final.def
 
 test-checks: test-scan-flush test-scan-flush-spare test-slvt-share test-idle-ratio test-rf-read-slack test-reset-x
 
-.PHONY: checks test-checks ir-cells ir-pairs ir-map ir-load scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
+.PHONY: equivalence-placed equivalence-final checks test-checks ir-cells ir-pairs ir-map ir-load scan-flush test-scan-flush test-scan-flush-spare slvt-share test-slvt-share idle-ratio test-idle-ratio \
 	rf-read-slack test-rf-read-slack reset-x reset-x-final test-reset-x
 
 # METAL-ONLY ECO
