@@ -89,9 +89,11 @@ out by their connections::
 What went unchecked
 -------------------
 
-- The trial was not proved with the equivalence checker of ``make
-  equivalence-scan``; its equivalence rests on sign-off's ``equiv`` and
-  ``rtl``.
+- The equivalence checker, run later on the trial built again from the
+  same layout, found its netlist different from the frozen RTL at
+  ``m_axis_tdata[60]`` and gave no answer against the patched RTL within its
+  hour (run record "Equivalence of the final netlists"). The trial's
+  equivalence rests on sign-off's ``equiv`` and ``rtl``.
 - The ``m_axis_tready`` branch that the change taps had 26.5 ps of setup in
   the stage's extraction, under the 60 ps that the mapping aims for. Sign-off
   read no loss of setup, but a larger change on that net would need another

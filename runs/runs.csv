@@ -38,3 +38,4 @@ release_1_2,170932a,signoff,27.7,0,10.7,,0,19784,54989,"make signoff from a clea
 release_1_2_empty_home,170932a,signoff,27.7,0,10.7,,0,19784,54989,"on a replacement machine with an empty HOME: make signoff from a clean clone (44 min) and signoff --release (27 min): both SIGNOFF PASS, 28 checks; same DEF, netlist and GDS (run record Release 1.2 runs)"
 drc_draws_1_2,170932a,signoff,,,,,0,19784,54989,sign-off drc with seeds 1 to 8 and the default draw on the 1.2 GDS: 174 of 234 windows read; no rule beyond a stock block's (run record Layout of release 1.2)
 ir_load_1_2,170932a,signoff,,,,,,19784,54989,"sign-off ir with the register files' clock pins 3.5, 4.0 and 4.5 times the kit's 25 fF: 1.76%, 1.97%, 2.17% (fail); 2% holds to about 4 times (run record IR drop against the register files' clock load)"
+equivalence_final_1_2,170932a,final,,,,,,19784,54989,equivalence checker on the 1.2 final netlist: proved equal in 29 s; an inverted port buffer found as a difference in 11 min; ECO trial netlist different from the frozen RTL at m_axis_tdata[60] and no answer against the patched RTL (run record Equivalence of the final netlists)
