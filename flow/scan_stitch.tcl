@@ -130,20 +130,166 @@ foreach {kind count} $crossing_count {
 # ORDER
 # Chains of one clock cut the flops into vertical slabs of equal count. Each
 # slab is walked up its west half and down its east half in bands, so a
-# chain starts and ends near the scan pins on the south edge.
+# chain starts and ends near the scan pins on the south edge. Within a band
+# the flops behind one clock gate are walked together, and a band starts on
+# the gate that the band before it ended on where it can. A link between two
+# gates needs hold padding in shift mode, because the clock tree balances the
+# gated branches only coarsely.
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc gap {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The leaf of a flop is the first clock gate behind its clock pin, through
+# buffers, or else the clock port.
+proc clock_leaf {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set port [input_port_of $net]
+    if {$port ne ""} {
+      return $port
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      return [$inst getName]
+    }
+    set inputs [signal_inputs $inst]
+    if {[$inst findITerm CLK] ne "NULL" || [llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set flop_leaf {}
+foreach inst $scan_cells {
+  dict set flop_leaf [$inst getName] [clock_leaf [[$inst findITerm CLK] getNet]]
+}
+puts "clock-gate leaves of the scan flops: [llength [lsort -unique [dict values $flop_leaf]]]"
+
+# Fewest links across leaves in a slab. A band costs one link fewer than it
+# has leaves, or as many if it starts and ends on the same leaf, and one more
+# unless it starts on the leaf that the band before it ended on. Each band's
+# cost is kept per last leaf, and the first and last leaf of every band are
+# then read back from the cheapest end.
+proc leaf_plan {rows} {
+  set cost {}
+  set steps {}
+  foreach runs $rows {
+    set count [dict size $runs]
+    set cheapest ""
+    set fresh 0
+    if {[dict size $cost] > 0} {
+      set cheapest [lindex [lsort -stride 2 -index 1 -integer $cost] 0]
+      set fresh [expr {[dict get $cost $cheapest] + 1}]
+    }
+    set reached {}
+    set step {}
+    dict for {entry members} $runs {
+      set source $cheapest
+      set start $fresh
+      if {[dict exists $cost $entry] && [dict get $cost $entry] < $fresh} {
+        set source $entry
+        set start [dict get $cost $entry]
+      }
+      foreach exit [dict keys $runs] {
+        if {$count == 1} {
+          set inner 0
+        } elseif {$exit ne $entry} {
+          set inner [expr {$count - 1}]
+        } elseif {[llength $members] > 1} {
+          set inner $count
+        } else {
+          continue
+        }
+        set total [expr {$start + $inner}]
+        if {![dict exists $reached $exit] || $total < [dict get $reached $exit]} {
+          dict set reached $exit $total
+          dict set step $exit [list $entry $source]
+        }
+      }
+    }
+    lappend steps $step
+    set cost $reached
+  }
+
+  set exit [lindex [lsort -stride 2 -index 1 -integer $cost] 0]
+  set plan {}
+  foreach step [lreverse $steps] {
+    lassign [dict get $step $exit] entry source
+    lappend plan [list $entry $exit]
+    set exit $source
+  }
+  return [lreverse $plan]
+}
+
+proc facing {run point} {
+  if {$point ne "" && [gap $point [lindex $run end]] < [gap $point [lindex $run 0]]} {
+    return [lreverse $run]
+  }
+  return $run
+}
+
+# A band walks its first leaf, then always the nearest leaf left, and its
+# last leaf at the end, each entered from its nearer end. A band that must
+# start and end on one leaf splits that leaf in two.
+proc walk_band {runs entry exit previous} {
+  set head [dict get $runs $entry]
+  set tail {}
+  if {$exit ne $entry} {
+    set tail [dict get $runs $exit]
+  } elseif {[dict size $runs] > 1} {
+    set split [expr {[llength $head] / 2}]
+    set tail [lrange $head $split end]
+    set head [lrange $head 0 [expr {$split - 1}]]
+  }
+  set others {}
+  dict for {leaf run} $runs {
+    if {$leaf ne $entry && $leaf ne $exit} {
+      lappend others $run
+    }
+  }
+
+  set order [facing $head $previous]
+  while {[llength $others] > 0} {
+    set here [lindex $order end]
+    set nearest 0
+    set shortest ""
+    for {set i 0} {$i < [llength $others]} {incr i} {
+      set run [lindex $others $i]
+      set distance [expr {min([gap $here [lindex $run 0]], [gap $here [lindex $run end]])}]
+      if {$shortest eq "" || $distance < $shortest} {
+        set nearest $i
+        set shortest $distance
+      }
+    }
+    lappend order {*}[facing [lindex $others $nearest] $here]
+    set others [lreplace $others $nearest $nearest]
+  }
+  if {[llength $tail] > 0} {
+    lappend order {*}[facing $tail [lindex $order end]]
+  }
+  return $order
+}
+
 proc walk_slab {cells band} {
   set keyed {}
   foreach inst $cells {
-    lappend keyed [concat [centre $inst] [list $inst]]
+    lappend keyed [concat [centre $inst] [list $inst [dict get $::flop_leaf [$inst getName]]]]
   }
   set keyed [lsort -integer -index 0 $keyed]
   set half [expr {[llength $keyed] / 2}]
-  set order {}
+
+  # Bands in walking order, each as runs of one leaf in the serpentine direction
+  set rows {}
   foreach side {west east} part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
     set bands {}
     foreach item $part {
@@ -160,12 +306,20 @@ proc walk_slab {cells band} {
         set row [lreverse $row]
       }
       set flip [expr {!$flip}]
+      set runs {}
       foreach item $row {
-        lappend order [lindex $item 2]
+        dict lappend runs [lindex $item 3] $item
       }
+      lappend rows $runs
     }
   }
-  return $order
+
+  set order {}
+  foreach runs $rows ends [leaf_plan $rows] {
+    lassign $ends entry exit
+    lappend order {*}[walk_band $runs $entry $exit [lindex $order end]]
+  }
+  return [lmap item $order {lindex $item 2}]
 }
 
 # A chain ends on a flop that captures no crossing and has a synchronous
@@ -209,6 +363,30 @@ foreach root {clk cfg_clk} count [list $scan_chains_clk $scan_chains_cfg] {
     lappend chains [list $root [end_clear [walk_slab $slab $band]]]
   }
 }
+
+# Links across leaves and length
+set all_crossings 0
+set all_links 0
+set all_length 0
+set index 0
+foreach chain $chains {
+  lassign $chain root order
+  set crossings 0
+  set length 0
+  foreach a [lrange $order 0 end-1] b [lrange $order 1 end] {
+    if {[dict get $flop_leaf [$a getName]] ne [dict get $flop_leaf [$b getName]]} {
+      incr crossings
+    }
+    incr length [gap [centre $a] [centre $b]]
+  }
+  set links [expr {[llength $order] - 1}]
+  puts [format "chain %d order: %4d of %4d links across clock-gate leaves, %6.0f um" $index $crossings $links [um $length]]
+  incr all_crossings $crossings
+  incr all_links $links
+  incr all_length $length
+  incr index
+}
+puts [format "all chains: %d of %d links across clock-gate leaves, %.0f um" $all_crossings $all_links [um $all_length]]
 
 # STITCH
 proc port_named {name} {
