@@ -108,6 +108,19 @@ test-check-floorplan-spares: $(FLOW_BUILD)/7_place.odb
 	grep -q '^FAIL spares: [0-9]* spare cells lie in an SRAM halo' $(SPARES_WRONG).log
 	grep -q '^FAIL spares: region interp_b holds no spare cluster' $(SPARES_WRONG).log
 
+# Each input's first cell is its port buffer, fixed beside the pin from the clock tree stage on.
+check-floorplan-ports: $(FLOW_BUILD)/final.def
+	python3 flow/check_floorplan.py --checks ports $(FLOW_BUILD)/final.def
+
+# The port check must refuse a port buffer moved 40 um from its pin and one left movable.
+PORTS_WRONG = $(CHECKS)/floorplan/ports_wrong
+test-check-floorplan-ports: $(FLOW_BUILD)/final.def
+	python3 checks/break_port_buffers.py tests/cases/ports_wrong.txt $(FLOW_BUILD)/final.def $(PORTS_WRONG).def
+	! python3 flow/check_floorplan.py --checks ports $(PORTS_WRONG).def | tee $(PORTS_WRONG).log
+	grep -q '^FAIL ports: [0-9]* of [0-9]* input ports lie more than [0-9.]* um from their first cell, cfg_load at [0-9.]* um from ' \
+		$(PORTS_WRONG).log
+	grep -q '^FAIL ports: [0-9]* input ports start on a cell that is not a FIXED buffer, s_axis_tvalid on ' $(PORTS_WRONG).log
+
 # The grid stage must refuse a grid whose stacks it could not draw: here the first pair beside
 # the array stands against the SRAMs' halo.
 PDN_TEST := $(BUILD)/pdn_test
@@ -135,7 +148,7 @@ CLOSING_DATABASES := $(addprefix $(FLOW_BUILD)/,8_cts.odb 9_route.odb 10_eco.odb
 
 $(CLOSING_DATABASES): export SHIFT_SDC := $(SHIFT_SDC)
 
-STAMP_cts := flow/cts.tcl $(FLOW_CLOSING_COMMON)
+STAMP_cts := flow/cts.tcl flow/port_buffers.tcl $(FLOW_CLOSING_COMMON)
 STAMP_route := flow/route.tcl $(FLOW_CLOSING_COMMON)
 STAMP_eco := flow/eco.tcl $(FLOW_CLOSING_COMMON)
 STAMP_final := flow/final.tcl flow/merge_gds.py flow/save_image.tcl $(FLOW_CLOSING_COMMON)
@@ -420,7 +433,7 @@ clean:
 		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST)
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
-	test-check-floorplan-spares test-pdn-stacks equivalence-placed \
+	test-check-floorplan-spares check-floorplan-ports test-check-floorplan-ports test-pdn-stacks equivalence-placed \
 	function early signoff cases ci clean
 
 # OWN SIGN-OFF CHECKS

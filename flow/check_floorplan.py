@@ -8,6 +8,7 @@ from collections import Counter
 from pathlib import Path
 
 CHECKS = ["utilization", "keepouts", "pins", "srams", "chains", "layers", "spares"]
+LATE_CHECKS = ["ports"]  # on a DEF from the clock tree on, so not run by default
 SRAM_ORIENTATIONS = {"FN", "S"}  # MY, and MY turned by 180 degrees (MX)
 SPARE_SHARE = (0.015, 0.020)  # of the placed standard cells
 TIE_KINDS = {"CORE TIEHIGH", "CORE TIELOW"}
@@ -41,6 +42,8 @@ def read_settings(path):
         "chains": {"clk": int(values["scan_chains_clk"]), "cfg_clk": int(values["scan_chains_cfg"])},
         "macro_halo": float(values["macro_halo"]),
         "spares": None,
+        "async_inputs": values.get("async_inputs", "").strip("{}").split(),
+        "port_buffer_reach": float(values["port_buffer_reach"]) if "port_buffer_reach" in values else None,
     }
 
     # Spare cells, where the settings plan them
@@ -104,7 +107,7 @@ def def_statements(text, section):
 def read_def(path):
     text = Path(path).read_text()
     design = {"units": 1000, "die": None, "rows": [], "pins": {}, "components": {},
-              "nets": None, "blockages": None, "regions": None, "routed_layers": set()}
+              "nets": None, "clock_nets": set(), "blockages": None, "regions": None, "routed_layers": set()}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if match:
         design["units"] = int(match.group(1))
@@ -152,6 +155,8 @@ def read_def(path):
             name = statement.split()[1]
             connections = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
             design["nets"][name] = connections
+            if "+ USE CLOCK" in statement:
+                design["clock_nets"].add(name)
             for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
                 design["routed_layers"].add(layer)
 
@@ -600,17 +605,82 @@ def check_spares(design, masters, settings):
     return errors
 
 
+def check_ports(design, masters, settings):
+    reach = settings["port_buffer_reach"]
+    if reach is None:
+        return ["the settings have no port_buffer_reach"]
+    if design["nets"] is None:
+        return ["no nets"]
+    components = design["components"]
+    units = design["units"]
+    unknown = sorted({c["master"] for c in components.values() if c["master"] not in masters})
+    if unknown:
+        return ["masters not in the LEFs: " + " ".join(unknown[:5])]
+    pin_net, _, net_loads = connectivity(design, masters)
+    inputs = sorted(name for name, pin in design["pins"].items() if pin["direction"] == "INPUT")
+    clocks = [name for name in inputs if pin_net.get(("PIN", name)) in design["clock_nets"]]
+    if not clocks:
+        return ["no input port is on a clock net, so the DEF is from before the clock tree and has no port buffers"]
+
+    # First cells
+    left_out = clocks + [name for name in inputs if plain(name) == "scan_en"]
+    idle = []
+    checked = []
+    for name in inputs:
+        if name in left_out:
+            continue
+        pin = design["pins"][name]
+        cells = [owner for owner, _ in net_loads.get(pin_net.get(("PIN", name)), []) if owner != "PIN"]
+        if not cells:
+            idle.append(name)
+            continue
+        if pin["box"] is None:
+            return [f"pin {plain(name)} is not placed"]
+        distance, cell = min((gap(cell_box(components[c], masters, units), pin["box"]) / units, c) for c in cells)
+        buffer = components[cell]["master"].startswith("BUF")
+        if plain(name) in settings["async_inputs"] and not buffer:
+            left_out.append(name)
+            continue
+        checked.append((distance, name, cell, buffer and components[cell]["status"] == "FIXED"))
+    if not checked:
+        return ["no input port to check"]
+
+    errors = []
+    worst = max(checked)
+    far = [item for item in checked if item[0] > reach]
+    loose = [item for item in checked if not item[3]]
+    print(f"ports: {len(checked)} inputs, the farthest first cell {worst[0]:.2f} um from {plain(worst[1])} "
+          f"({plain(worst[2])}), limit {reach:g} um")
+    print(f"  left out: {' '.join(plain(n) for n in left_out)}")
+    print(f"  driving nothing: {' '.join(plain(n) for n in idle) or 'none'}")
+    for distance, name, cell, _ in sorted(checked, reverse=True)[:5]:
+        component = components[cell]
+        print(f"  {plain(name):24} {distance:6.2f} um  {plain(cell)} {component['master']} {component['status']}")
+    if far:
+        errors.append(f"{len(far)} of {len(checked)} input ports lie more than {reach:g} um from their first cell, "
+                      f"{plain(worst[1])} at {worst[0]:.2f} um from {plain(worst[2])}")
+    if loose:
+        _, name, cell, _ = max(loose)
+        component = components[cell]
+        errors.append(f"{len(loose)} input ports start on a cell that is not a FIXED buffer, {plain(name)} on "
+                      f"{plain(cell)} ({component['master']}, {component['status']})")
+    if not errors:
+        print(f"PASS ports: {len(checked)} inputs start on a FIXED buffer within {reach:g} um, "
+              f"the farthest {plain(worst[1])} at {worst[0]:.2f} um")
+    return errors
+
+
 # MAIN
 def main():
     root = Path(__file__).resolve().parent
     parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan's settings.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(root / "settings.tcl"))
-    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated: " + ",".join(CHECKS))
+    parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated: " + ",".join(CHECKS + LATE_CHECKS))
     args = parser.parse_args()
 
     checks = args.checks.split(",")
-    unknown = [c for c in checks if c not in CHECKS]
+    unknown = [c for c in checks if c not in CHECKS + LATE_CHECKS]
     if unknown:
         parser.error("unknown checks: " + " ".join(unknown))
     settings = read_settings(args.settings)
@@ -638,6 +708,8 @@ def main():
             errors = check_chains(design, masters, settings)
         elif check == "layers":
             errors = check_layers(design, settings)
+        elif check == "ports":
+            errors = check_ports(design, masters, settings)
         else:
             errors = check_spares(design, masters, settings)
         for error in errors:
