@@ -38,13 +38,22 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # TREE
 # SLVT buffers keep the insertion delay within the 250 ps of the budget at
-# SS, which the root gate's enable path needs.
+# SS, which the root gate's enable path needs. The largest sizes are left to
+# the roots: in the tree they cost 4 ps of insertion and 250 um of clock
+# wire on the 1.3 placement.
 set clock_buffers {}
-foreach size {4 6f 8 10 12f 16f 24} {
+foreach size {4 6f 8 10 12f} {
   lappend clock_buffers BUFx${size}_ASAP7_75t_SL
 }
 set clock_skew_limit 30
+# The tree is built with the sub-x1 sizes barred, as in release 1.2. With
+# them free the builder chose a deeper trunk on the same placement (16 ps
+# more insertion).
+set tree_dont_use [get_lib_cells {*xp*_ASAP7* *x1p*_ASAP7*}]
+set_dont_use $tree_dont_use
 clock_tree_synthesis -max_skew $clock_skew_limit -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_SL
+unset_dont_use $tree_dont_use
+set_dont_use $dont_use_cells
 
 # ROOT CLUSTER
 # The root gate, the buffer that feeds it and the first buffer of the gated
@@ -71,6 +80,13 @@ foreach inst $cluster {
 }
 legalize
 puts [format "root cluster of %d cells moved from %.2f to %.2f um" [llength $cluster] $root_x $pair]
+
+# PORT BUFFERS BESIDE THEIR PINS
+# Each input's buffer is fixed beside its pin once the tree stands: fixed
+# before it, they cost the tree 6 ps of insertion on the same placement.
+source [file join [file dirname [info script]] port_buffers.tcl]
+place_port_buffers
+legalize
 
 # SRAM CLOCK PINS ON
 # The pins go back onto the SRAM gate's output, and each macro gets a buffer
@@ -220,6 +236,111 @@ puts "wake flop delay cells: $wake_cells"
 # files is too weak for it, so slews are repaired after it.
 set hold_margin 10
 repair_timing -setup
+
+# REGISTER FILE LAUNCH LEAVES
+# The register files need 50 ps of hold and their clock leads the registers
+# by less, so the flops that drive their address and data pins are clocked
+# later instead, on a delayed leaf of their own for each clock net they sit
+# on. One padded flop then stands for the nine register file pins that its
+# net reaches. Flops that also reach the register files' gate enable keep
+# the clock of the tree and their hold cells.
+set rf_hold_target 14.0
+set rf_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set rf_data_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(raddr_in|waddr_in|wdata_in)} [[$iterm getMTerm] getName]] &&
+        ![tie_driven [$iterm getNet]]} {
+      lappend rf_data_pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
+set enable_flops {}
+foreach source [get_fanin -to [get_pins u_line_buffer.u_sram_gate.u_icg/ENA] -startpoints_only -flat] {
+  if {![sta::Pin_is_top_level_port $source]} {
+    dict set enable_flops [get_full_name [get_cells -of_objects $source]] 1
+  }
+}
+set rf_groups {}
+foreach source [get_fanin -to $rf_data_pins -startpoints_only -flat] {
+  if {[sta::Pin_is_top_level_port $source]} { continue }
+  set cell [get_cells -of_objects $source]
+  set name [get_full_name $cell]
+  if {[dict exists $enable_flops $name]} { continue }
+  set clock_iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$clock_iterm eq "NULL"} { continue }
+  dict lappend rf_groups [[$clock_iterm getNet] getName] [sta::db_to_sta_pin $clock_iterm]
+}
+set rf_groups [dict map {net pins} $rf_groups {lsort -unique $pins}]
+
+proc rf_slack {clock_pins side} {
+  set paths [find_timing_paths -from $clock_pins -to $::rf_data_pins -path_delay $side -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Hold slack into the group's own data and scan inputs, which the delay
+# takes away
+proc input_hold_slack {clock_pins} {
+  set inputs {}
+  foreach pin $clock_pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    lappend inputs {*}[get_pins -quiet [list $cell/D $cell/SI]]
+  }
+  set paths [find_timing_paths -to $inputs -path_delay min -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} { return "" }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# A buffer drives the leaf, and delay cells go in ahead of it, each chosen
+# from the shortfall left by the delays at FF on a light load. The delay is
+# capped by the hold slack at the flops' own inputs, since padding moved
+# from the register files to those inputs saves nothing: where that leaves
+# less than a delay cell, the register files keep their hold cells.
+set rf_leaf_buffer BUFx4_ASAP7_75t_SL
+set rf_delays {9.0 14.0 19.0 26.0}
+set rf_cells 0
+set rf_index 0
+dict for {net pins} $rf_groups {
+  set hold [rf_slack $pins min]
+  set setup [rf_slack $pins max]
+  set spare [input_hold_slack $pins]
+  puts [format "register file launch: %d flops on %s, hold %.1f ps at FF, setup %.1f ps at SS, %.1f ps of hold at their inputs" \
+          [llength $pins] $net $hold $setup $spare]
+  if {$hold eq "" || $hold >= $rf_hold_target || $spare eq ""} { continue }
+  set budget [expr {min($rf_hold_target - $hold, $spare - $rf_hold_target)}]
+  if {$budget < [lindex $rf_delays 0]} { continue }
+  insert_buffer -buffer_cell $rf_leaf_buffer -load_pins $pins -buffer_name rf_launch_leaf_$rf_index \
+    -net_name rf_launch_clock_$rf_index
+  set leaf_driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set leaf_input [get_pins -of_objects [get_cells -of_objects $leaf_driver] -filter "direction == input"]
+  incr rf_cells
+  estimate_parasitics -placement
+  set added [expr {[rf_slack $pins min] - $hold}]
+  for {set step 0} {$step < 6} {incr step} {
+    set size 0
+    foreach delay $rf_delays candidate {1 2 3 4} {
+      if {$added + $delay <= $budget} {
+        set size $candidate
+      }
+    }
+    if {$size == 0} { break }
+    set cell [lindex $rf_delay_cells [expr {$size - 1}]]
+    unset_dont_use [get_lib_cells */$cell]
+    insert_buffer -buffer_cell $cell -load_pins $leaf_input -buffer_name rf_launch_delay_${rf_index}_$step \
+      -net_name rf_launch_delayed_${rf_index}_$step
+    set_dont_use [get_lib_cells */$cell]
+    incr rf_cells
+    estimate_parasitics -placement
+    set added [expr {[rf_slack $pins min] - $hold}]
+  }
+  puts [format "  leaf delay %.1f ps at FF: hold %.1f ps at FF, setup %.1f ps at SS, %.1f ps at the inputs" \
+          $added [rf_slack $pins min] [rf_slack $pins max] [input_hold_slack $pins]]
+  incr rf_index
+}
+puts "register file launch leaves: $rf_index, delay cells $rf_cells"
+
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*xp67*]

@@ -33,7 +33,21 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 set site_name asap7sc7p5t
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*DC*}
+# Cells that repair and recovery never pick. The sub-x1 sizes that synthesis
+# maps to stay in use, so that recovery can size down to them.
+set dont_use_cells {
+  *xp33_ASAP7*
+  HB*_ASAP7*
+  DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* SDFL*
+  ICG*DC*
+}
+# xp33: the narrowest cells leave too little room for pin access.
+# HB: delay cells, freed only by hold repair and the delayed clock leaves, so
+#   that setup repair never sizes into them.
+# DFFHQx4 to SDFL: registers outside the scan plan (no scan twin, set and
+#   reset, latches, falling edge); every register is an SDFH.
+# ICG DC: clock gate variants that the clock-gate proof and the scan flush's
+#   gate model were not run with.
 set min_signal_layer M2
 set min_clock_layer M4
 set max_signal_layer M7
@@ -85,6 +99,10 @@ set pin_plan {
   north M5 {cfg_*}
   south M5 {clk rst_n scan_*}
 }
+# Farthest that an input's first cell may stand from its pin, in um: the core
+# margin and the end tap (2.18 um from an M4 pin) with room for a buffer or
+# two in the rows beside the pin, where the west edge's pins crowd
+set port_buffer_reach 3.0
 
 # POWER
 set rail_width 0.018
