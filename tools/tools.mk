@@ -33,7 +33,9 @@ size-%: tools/synth.tcl $(RTL) $(FUNC_SDC)
 # LAYOUT
 # A stage script in flow/ runs on 8 threads with its own log: $(call pnr_stage,flow/place.tcl,place)
 PNR_THREADS := 8
-pnr_stage = mkdir -p $(FLOW_BUILD) && \
+# Setup repair after power recovery in the routing stage uses an option of the router's own.
+PNR_HOOKS := tools/hooks/repair_after_recovery.tcl
+pnr_stage = mkdir -p $(FLOW_BUILD) && REPAIR_AFTER_RECOVERY=$(PNR_HOOKS) \
 	$(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(FLOW_BUILD)/$(2).log $(1)
 
 # SIMULATION
