@@ -149,7 +149,7 @@ CLOSING_DATABASES := $(addprefix $(FLOW_BUILD)/,8_cts.odb 9_route.odb 10_eco.odb
 $(CLOSING_DATABASES): export SHIFT_SDC := $(SHIFT_SDC)
 
 STAMP_cts := flow/cts.tcl flow/port_buffers.tcl $(FLOW_CLOSING_COMMON)
-STAMP_route := flow/route.tcl $(FLOW_CLOSING_COMMON)
+STAMP_route := flow/route.tcl $(PNR_HOOKS) $(FLOW_CLOSING_COMMON)
 STAMP_eco := flow/eco.tcl $(FLOW_CLOSING_COMMON)
 STAMP_final := flow/final.tcl flow/merge_gds.py flow/save_image.tcl $(FLOW_CLOSING_COMMON)
 
@@ -414,7 +414,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(FLOW_BUILD)/final.v CHECK_DEF=$(FLOW_BUILD)/fina
 ECOS = $(patsubst %/map.tcl,%,$(wildcard eco/*/map.tcl))
 signoff: $(FINAL_FILES)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
-	$(MAKE) checks reset-x-final clock-report equivalence-final $(FINAL_CHECKS)
+	$(MAKE) checks reset-x-final clock-report equivalence-final check-floorplan-ports $(FINAL_CHECKS)
 	$(foreach eco,$(ECOS),$(MAKE) eco-metal eco-signoff ECO=$(eco) ECO_ONLY= && \
 		$(MAKE) scan-flush CHECK_NETLIST=$(BUILD)/eco/$(notdir $(eco))/final.v CHECKS=$(BUILD)/eco/$(notdir $(eco))/checks &&) true
 

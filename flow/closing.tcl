@@ -251,3 +251,115 @@ proc free_stray_buffers {} {
   }
   puts "buffers freed from their regions: $freed"
 }
+
+# POWER RECOVERY
+# A cell with setup slack first moves to a slower threshold of its size,
+# whose internal power is lower, and then down its family's sizes, while
+# the paths through it keep the margin. Cells with the most slack go first.
+# Clock, hold, spare and held cells stay as they are.
+proc slower_cells {} {
+  set sizes {}
+  set width {}
+  foreach lib_cell [get_lib_cells -quiet *] {
+    set name [get_name $lib_cell]
+    if {![regexp {^([A-Z0-9a-z]+?)x([0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $name - family size vt]} { continue }
+    if {[regexp {^(DFF|DHL|DLL|ICG|HB|TAP|FILL|DECAP|TIE|CKINV)} $family]} { continue }
+    if {[get_property $lib_cell dont_use] || [dict exists $width $name]} { continue }
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { continue }
+    dict set width $name [$master getWidth]
+    dict set sizes ${family}_$vt $name [$master getWidth]
+  }
+  set next {}
+  dict for {name -} $width {
+    regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name - base vt
+    set options {}
+    foreach slower [dict get {SL {L R} L {R} R {}} $vt] {
+      if {[dict exists $width ${base}_ASAP7_75t_$slower]} {
+        lappend options ${base}_ASAP7_75t_$slower
+      }
+    }
+    regexp {^([A-Z0-9a-z]+?)x} $base - family
+    set smaller ""
+    dict for {other other_width} [dict get $sizes ${family}_$vt] {
+      if {$other_width < [dict get $width $name] &&
+          ($smaller eq "" || $other_width > [dict get $width $smaller])} {
+        set smaller $other
+      }
+    }
+    if {$smaller ne ""} {
+      lappend options $smaller
+    }
+    if {[llength $options] > 0} {
+      dict set next $name $options
+    }
+  }
+  return $next
+}
+
+# Cells are changed in batches, most slack first, and each change that
+# leaves a path through the cell under the margin is taken back. A cell that
+# keeps its change tries its next option in the following pass.
+proc recover_power {margin {pattern *} {batch 1000}} {
+  set next [slower_cells]
+  set active {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match $pattern $master] || ![dict exists $next $master]} { continue }
+    if {[$inst isDoNotTouch] || [$inst isFixed]} { continue }
+    if {[regexp {^(hold|spare|clkbuf|clkload|sram_clock|wake_clock|rf_launch)} [$inst getName]]} { continue }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+      if {[$iterm isOutputSignal] || [string match SDF* $master]} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+    if {[llength $pins] == 0} { continue }
+    set slack [worst_pin_slack $pins]
+    if {$slack eq "" || $slack < $margin + 2.0} { continue }
+    lappend active [list $slack $inst $pins 0]
+  }
+  set candidates [llength $active]
+  set steps 0
+  for {set pass 0} {$pass < 8 && [llength $active] > 0} {incr pass} {
+    set active [lsort -real -decreasing -index 0 $active]
+    set later {}
+    for {set first 0} {$first < [llength $active]} {incr first $batch} {
+      set changed {}
+      foreach item [lrange $active $first [expr {$first + $batch - 1}]] {
+        lassign $item slack inst pins option
+        set master [[$inst getMaster] getName]
+        set options [expr {[dict exists $next $master] ? [dict get $next $master] : {}}]
+        if {$option >= [llength $options]} { continue }
+        replace_cell [sta::db_inst_to_sta $inst] [lindex [get_lib_cells */[lindex $options $option]] 0]
+        lappend changed [list $inst $pins $option $master]
+      }
+      foreach item $changed {
+        lassign $item inst pins option master
+        set slack [worst_pin_slack $pins]
+        if {$slack eq "" || $slack < $margin} {
+          replace_cell [sta::db_inst_to_sta $inst] [lindex [get_lib_cells */$master] 0]
+          lappend later [list 0.0 $inst $pins [expr {$option + 1}]]
+        } else {
+          incr steps
+          lappend later [list $slack $inst $pins 0]
+        }
+      }
+    }
+    set active $later
+  }
+  return [list $candidates $steps]
+}
+
+proc worst_pin_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}

@@ -20,11 +20,12 @@ set limit_violations [regexp -all {VIOLATED} $slews]
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d slew or capacitance violations" \
         $setup_slack $hold_slack $limit_violations]
 
-# Hold is mended up to a target, not just to zero. Scan links between
-# clock-gate branches leave routing at about +6 ps, and the fast corner is
-# extracted with the platform's one RC model, not a minimum one.
-set hold_target 10
-set hold_margin 14
+# Hold is mended up to a target, not just to zero. The fast corner is
+# extracted with the platform's one RC model, not a minimum one, and
+# sign-off's hold at FF read 1 to 1.5 ps under this stage's on the 1.3
+# trials, so the target stands 2 ps above the +10 ps that is aimed at.
+set hold_target 12
+set hold_margin 13
 if {$setup_slack >= 0 && $hold_slack >= $hold_target && $limit_violations == 0} {
   puts "nothing to mend"
   save_stage 10_eco 1

@@ -55,7 +55,38 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup
+set setup_margin 15
+repair_timing -setup -setup_margin $setup_margin
+
+# POWER RECOVERY
+# Cells and registers on paths with slack move to a slower threshold and a
+# smaller size, keeping the margin that setup repair reached for detailed
+# routing and extraction. The port buffers are held by the clock tree stage,
+# and the m_axis_tready cone, whose budget is the chip's, is held here.
+set ready_cone {}
+foreach cell [get_fanout -from [get_ports m_axis_tready] -flat -only_cells] {
+  if {[get_full_name $cell] ne ""} {
+    lappend ready_cone $cell
+  }
+}
+set_dont_touch $ready_cone
+lassign [recover_power $setup_margin SDF*] candidates steps
+puts "power recovery: $steps steps on $candidates registers with slack"
+lassign [recover_power $setup_margin] candidates steps
+puts "power recovery: $steps steps on $candidates cells with slack"
+unset_dont_touch $ready_cone
+repair_design
+
+# A change can still slow a path beside the cell, through the load on its
+# driver or a register's clock pin, so setup repair mends what fell under
+# the margin: by the hook that REPAIR_AFTER_RECOVERY names, or else plainly.
+set repair_hook [env_or REPAIR_AFTER_RECOVERY ""]
+if {$repair_hook ne ""} {
+  source $repair_hook
+} else {
+  repair_timing -setup -setup_margin $setup_margin
+}
+
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells */HB*xp67*]
