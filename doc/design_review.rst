@@ -331,3 +331,84 @@ faults were found.
        3.5, 4.0 and 4.5 times the clock pins' load: 2% holds to about 4
        times (run record "IR drop against the register files' clock
        load"); integration notes, IR drop
+
+Release 1.3
+-----------
+
+Release 1.3 recovers power and cells on the RTL, signal pins, outline,
+regions, M9 grid, clocks, constraints and spare-cell plan of 1.2, and is
+laid out again. Its plan was read against the requirements, the earlier
+findings and the signed-off 1.2 project before the work, and three serious
+faults and one minor one were found. The split of 1.2's power and hold
+cells that the fixes rest on came first (run record "Power and hold cells
+of release 1.2"). It also showed that the register files' inputs held 110
+of 1.2's 4,306 hold cells and the scan links 3,554, not the 1,833 that the
+plan gave to the register files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A 40 ps register-file clock lead does not fit the insertion budget:
+       the gate already taps the root gate's own output, and 23.4 ps more
+       lead against 13.0 ps of headroom moved every register later
+       (262.2 ps in a trial). The 50 ps hold is checked at FF, where the
+       lead is smaller.
+     - high
+     - The flops that drive the register files' address and data pins get
+       a delayed clock leaf of their own, sized from the hold shortfall at
+       FF and capped by the hold slack at the flops' own inputs, with
+       their setup into the register files reported at SS. Flops that also
+       feed the gate enable keep hold cells.
+     - hold cells into the register files counted on the 1.3 layout, with
+       sign-off hold at FF and setup at SS (run record "Layout of release
+       1.3")
+   * - G2
+     - The listed measures (hold cells, SLVT leakage, sub-x1 sizes) give
+       about a tenth of a 10% saving, the clock tree and registers had no
+       measure, and the aim was set on a different power figure from the
+       one that was split.
+     - high
+     - Every power figure is sign-off's at TT over the busy window. The
+       split comes first. The tree's buffer list, registers and other
+       cells moved to a slower threshold and a smaller size where slack
+       allows, recovery kept off the port buffers and the ``m_axis_tready``
+       cone, each measure's gain recorded, a miss listed after three
+       attempts.
+     - sign-off power on 1.2 and 1.3 by group (run records "Power and hold
+       cells of release 1.2" and "Layout of release 1.3")
+   * - G3
+     - The cell aim did not close: 1.2's 51,716 cells that are not hold
+       cells left room for 701 hold cells, and the scan links that cross
+       clock-gate branches, which held most hold cells, were not
+       addressed.
+     - high
+     - The aim is at most 1,312 hold cells. Scan chains walk each band by
+       clock-gate leaf within the floorplan check's bands and lengths; the
+       resizer's hold repair takes what remains.
+     - hold cells by group on 1.2 and 1.3, the scan flush and the
+       floorplan check on 1.3 (run record "Layout of release 1.3")
+   * - G4
+     - The hand-off model check passed on 1.2 by 0.01 ps on ``cfg_load``,
+       whose only load stood 44 um from the pin; the model's error grows
+       with that wire.
+     - medium
+     - Each input's first buffer is placed beside its pin and fixed once
+       the tree stands, dont_touch with the pin's net, and the floorplan
+       check holds the pin-to-first-cell distance. The 2 ps tolerance
+       stays.
+     - ``make handoff`` on 1.3 with each port's model difference (run
+       record "Layout of release 1.3"); ``make check-floorplan-ports`` and
+       ``make test-check-floorplan-ports`` (a buffer moved 40 um and one
+       left movable, refused)
+
+The minor finding: the release aims (power, cells, IR 1.8%, the timing
+floors) are the release's, not limits of the specification, and the
+integration notes still gave some 1.1 figures. The documents of 1.3 name
+the aims as the release's, and the integration notes take 1.3's figures.

@@ -9,19 +9,19 @@ lionfish_cac,bench_latency_r2,396
 lionfish_cac,bench_latency_r3,524
 lionfish_cac,bench_latency_r4,652
 lionfish_cac,bench_row_cycles,128
-lionfish_cac,cell_area_um2,7251.52
+lionfish_cac,cell_area_um2,6905.32
 lionfish_cac,core_area_um2,19784
 lionfish_cac,die_area_um2,21036.2
 lionfish_cac,excepted_endpoints,3612
 lionfish_cac,exceptions,22
-lionfish_cac,hold_slack_ns,0.010734
+lionfish_cac,hold_slack_ns,0.011881
 lionfish_cac,max_delays_ns,10.943
 lionfish_cac,period_ns,0.943
-lionfish_cac,power_mw,67.7264
-lionfish_cac,setup_slack_ns,0.027712
+lionfish_cac,power_mw,66.9431
+lionfish_cac,setup_slack_ns,0.037816
 lionfish_cac,synth_cells,42885
 lionfish_cac,timed_endpoints,36972
-lionfish_cac,wire_length_um,473570
+lionfish_cac,wire_length_um,474280
 lionfish_cac-eco,bench_busy_from_ns,9064
 lionfish_cac-eco,bench_busy_to_ns,18737
 lionfish_cac-eco,bench_cycles,44515
