@@ -83,8 +83,8 @@ Clocks
 =============  ========  ==========================  ===========================
 clock          period    insertion delay, SS         insertion delay, FF
 =============  ========  ==========================  ===========================
-``clk``        943 ps    239.7 ps, skew 20.4 ps      156.2 ps, skew 15.8 ps
-``cfg_clk``    10 ns     162.4 ps, skew 7.3 ps       109.2 ps, skew 8.4 ps
+``clk``        943 ps    239.8 ps, skew 20.6 ps      156.5 ps, skew 18.9 ps
+``cfg_clk``    10 ns     160.2 ps, skew 5.6 ps       107.0 ps, skew 7.6 ps
 =============  ========  ==========================  ===========================
 
 The insertion delay is the mean arrival at the block's registers from the
@@ -98,7 +98,7 @@ Every port register lies within 30 ps of that mean.
 - ``cfg_clk`` is asynchronous to ``clk`` and needs no relation to it. Inside
   the block every crossing is synchronized.
 - Both clocks are meant to run through blanking. Idle power comes from the
-  block's own clock gates (3.5% of full load), so gating ``clk`` outside the
+  block's own clock gates (3.4% of full load), so gating ``clk`` outside the
   block saves little.
 - In scan shift both clocks run at 10 ns, and ``scan_en`` is held high.
 
@@ -141,14 +141,14 @@ block").
 =================================  ===========  ============  ===========
 ports                              budget       setup, SS     hold, FF
 =================================  ===========  ============  ===========
-``s_axis_tdata``, ``tuser``,       in 424 ps    +172.9 ps     +19.6 ps
+``s_axis_tdata``, ``tuser``,       in 424 ps    +132.7 ps     +15.1 ps
 ``tlast``, ``tvalid``
-``m_axis_tready``                  in 424 ps    +47.4 ps      +22.1 ps
-``m_axis_tdata``, ``tuser``,       out 377 ps   +303.3 ps     +49.9 ps
+``m_axis_tready``                  in 424 ps    +49.1 ps      +24.4 ps
+``m_axis_tdata``, ``tuser``,       out 377 ps   +274.0 ps     +48.3 ps
 ``tlast``, ``tvalid``,
 ``s_axis_tready``
-``cfg_sdi``, ``cfg_load``          in 5 ns      +4,211 ps     +34.4 ps
-``cfg_sdo``                        out 5 ns     +4,620 ps     +135.2 ps
+``cfg_sdi``, ``cfg_load``          in 5 ns      +4,337 ps     +32.0 ps
+``cfg_sdo``                        out 5 ns     +4,675 ps     +109.6 ps
 =================================  ===========  ============  ===========
 
 The budgets hold with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on
@@ -185,11 +185,11 @@ Power
 =====================================  ========  ===============================
 figure                                 power     source
 =====================================  ========  ===============================
-full load, standard cells              14.1 mW   sign-off power, TT
+full load, standard cells              13.3 mW   sign-off power, TT
 full load, register files (estimate)   53.6 mW   sign-off power, TT
-full load, total (estimate)            67.7 mW   sign-off power, TT
-full load, standard cells              13.7 mW   idle-ratio check, TT
-idle, standard cells                   0.48 mW   idle-ratio check, TT (3.5%)
+full load, total (estimate)            66.9 mW   sign-off power, TT
+full load, standard cells              12.9 mW   idle-ratio check, TT
+idle, standard cells                   0.44 mW   idle-ratio check, TT (3.4%)
 =====================================  ========  ===============================
 
 Full load is the sustained stretch of the workload run, two frames at two
@@ -209,19 +209,21 @@ are not part of it and need a budget of their own, which the chip team sets.
 =====  ===============  ==================================================
 rail   worst drop       where
 =====  ===============  ==================================================
-VDD    7.0 mV (1.00%)   (11.91, 62.64) um, a repair buffer in the input
-                        strip west of the array, 6.0 um from a VDD stack
-VSS    6.5 mV (0.93%)   (154.66, 40.50) um, a trunk buffer of the clock
-                        tree between the two eastern pairs, 6.4 um from a
-                        VSS stack
+VDD    9.4 mV (1.35%)   (169.02, 97.74) um, cells of the output FIFO at
+                        the east edge, 9 to 10 um east of the last VDD
+                        stack
+VSS    7.7 mV (1.10%)   (74.74, 71.28) um, a clock tree buffer between the
+                        pairs at 61.05 and 80.78 um, 7.4 um from a VSS
+                        stack
 =====  ===============  ==================================================
 
 The register files' clock cells stand under M9 pairs: the nine buffers
 that drive their clock pins within 2.4 um of a stack of each net, and the
-register files' clock gate and the root gate within 1.9 um. They drop
-5.1 mV at most. Each buffer drives the 50 fF of its register file's two
+register files' clock gate and the root gate within 2.4 um. They drop
+4.8 mV at most. Each buffer drives the 50 fF of its register file's two
 clock pins and draws about 56 uA, and its drop follows that load. Sign-off's
-ir was run on this layout with the register files' clock pins made heavier
+ir was run on the 1.2 layout, whose clock cells stand in the same places,
+with the register files' clock pins made heavier
 in a copy of their view (``make ir-load``): the block stays within 2% with
 up to about 4 times that load (1.97% at 200 fF for each register file;
 2.17% and a failed ir at 225 fF), and within 1.8% with up to about 3.6
@@ -232,27 +234,27 @@ load to those nets, must stay inside that. The register files' own current
 flows through the pairs over the array columns and does not raise these
 drops.
 
-The block draws 96.75 mA from each rail at full load (estimate). The chip
+The block draws 95.63 mA from each rail at full load (estimate). The chip
 must deliver this current to the twelve M9 pins of each rail of every
 instance, as below, with its own drop on top of the block's.
 
 ==============  ===========  ===========  =====================================
 M9 pair, x um   VDD, mA      VSS, mA      feeds
 ==============  ===========  ===========  =====================================
-7.18            1.57         1.60         input strip
-18.44           25.74        25.77        register file column 1 and its rows
-26.87           0.52         0.54         column channel
-35.34           25.79        25.79        register file column 2 and its rows
-43.77           0.64         0.63         column channel
-52.24           25.75        25.74        register file column 3 and its rows
-61.05           1.89         2.10         register files' clock buffers,
+7.18            1.36         1.37         input strip
+18.44           25.61        25.64        register file column 1 and its rows
+26.87           0.61         0.63         column channel
+35.34           25.76        25.78        register file column 2 and its rows
+43.77           0.56         0.55         column channel
+52.24           25.74        25.71        register file column 3 and its rows
+61.05           1.91         2.14         register files' clock buffers,
                                           window, west
-80.78           2.22         2.24         clock root, window
-100.52          2.43         2.50         window
-120.25          2.52         2.44         window, east
-139.98          2.96         3.20         interpolators
-159.72          4.74         4.20         fringe stage, output FIFO
-total           96.75        96.75
+80.78           2.15         2.14         clock root, window
+100.52          2.18         2.25         window
+120.25          2.42         2.36         window, east
+139.98          2.88         3.11         interpolators
+159.72          4.46         3.94         fringe stage, output FIFO
+total           95.63        95.63
 ==============  ===========  ===========  =====================================
 
 Each pair is a VDD strap to the west and a VSS strap to the east, 1.6 um
@@ -263,14 +265,14 @@ change the table too. The three pairs over the register file columns carry
 the register files' current, about four fifths of the total. Release 1.2
 moved the six eastern pairs: the first now stands at the start of the rows
 beside the array, and the others follow at 19.73 um (1.1: 67.15 to 160.73
-um at 18.72 um). The figures are from the whole sign-off run of 1.2
-(``make ir-pairs``, ``make ir-cells``).
+um at 18.72 um), and 1.3 keeps them. The figures are from the whole
+sign-off run of 1.3 (``make ir-pairs``, ``make ir-cells``).
 
 Spare cells
 -----------
 
 The block holds 58 clusters of spare cells for metal-only changes after
-release, 928 cells or 1.77% of its 52,417 standard cells. Each cluster holds
+release, 928 cells or 1.86% of its 49,820 standard cells. Each cluster holds
 16 LVT cells in two rows:
 
 =====================  =======  ===========================================

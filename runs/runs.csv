@@ -39,3 +39,9 @@ release_1_2_empty_home,170932a,signoff,27.7,0,10.7,,0,19784,54989,"on a replacem
 drc_draws_1_2,170932a,signoff,,,,,0,19784,54989,sign-off drc with seeds 1 to 8 and the default draw on the 1.2 GDS: 174 of 234 windows read; no rule beyond a stock block's (run record Layout of release 1.2)
 ir_load_1_2,170932a,signoff,,,,,,19784,54989,"sign-off ir with the register files' clock pins 3.5, 4.0 and 4.5 times the kit's 25 fF: 1.76%, 1.97%, 2.17% (fail); 2% holds to about 4 times (run record IR drop against the register files' clock load)"
 equivalence_final_1_2,170932a,final,,,,,,19784,54989,equivalence checker on the 1.2 final netlist: proved equal in 29 s; an inverted port buffer found as a difference in 11 min; ECO trial netlist different from the frozen RTL at m_axis_tdata[60] and no answer against the patched RTL (run record Equivalence of the final netlists)
+split_1_2,170932a,signoff,,,,,,19784,54989,"sign-off power alone on the 1.2 layout: standard cells 14.09 mW (clock tree 2.41, registers 6.14, combinational 5.10, hold cells 0.29); 4,306 hold cells, 3,554 on scan links, 110 on the register files (run record Power and hold cells of release 1.2)"
+trial_1_3_stitch,working,signoff,,,,,,19784,,"trial from one placement: scan chains by clock-gate leaf, port buffers, launch leaves, own cell list, registers to x1; the router's own recovery made no change: 13.63 mW, 1,280 hold cells; slack not run (run record Layout of release 1.3)"
+trial_1_3_plain_repair,working,signoff,42.2,0,10.8,,,19784,,"trial: own recovery at 15 ps then the router's plain setup repair, which resized 12,079 cells: 13.65 mW, 1,075 hold cells (run record Layout of release 1.3)"
+trial_1_3_no_repair,working,signoff,21.4,0,9.7,,,19784,,"trial: own recovery at 18 ps with no repair after: 13.18 mW, 626 hold cells; setup and hold floors missed (run record Layout of release 1.3)"
+trial_1_3_failing_paths,working,signoff,36.3,0,11.6,,,19784,,"trial: own recovery at 15 ps, repair of the failing paths only, hold stage at +12 ps: 13.26 mW, 927 hold cells; at 10 ps 13.24 mW, +33.0 and +11.7 ps, 936 hold cells (run record Layout of release 1.3)"
+layout_1_3,81fa312,signoff,37.8,0,11.9,,0,19784,49820,"make final and the whole sign-off with --record: SIGNOFF PASS 28; 13.33 mW of standard cells, 991 hold cells, IR 1.35% VDD and 1.10% VSS, insertion 239.8 ps (run record Layout of release 1.3)"

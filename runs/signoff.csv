@@ -32,16 +32,16 @@ lionfish_cac-eco,bench_latency_r2,396
 lionfish_cac-eco,bench_latency_r3,524
 lionfish_cac-eco,bench_latency_r4,652
 lionfish_cac-eco,bench_row_cycles,128
-lionfish_cac-eco,cell_area_um2,7251.52
+lionfish_cac-eco,cell_area_um2,6905.32
 lionfish_cac-eco,core_area_um2,19784
 lionfish_cac-eco,die_area_um2,21036.2
 lionfish_cac-eco,excepted_endpoints,3612
 lionfish_cac-eco,exceptions,22
-lionfish_cac-eco,hold_slack_ns,0.010776
+lionfish_cac-eco,hold_slack_ns,0.009915
 lionfish_cac-eco,max_delays_ns,10.943
 lionfish_cac-eco,period_ns,0.943
-lionfish_cac-eco,power_mw,67.7291
-lionfish_cac-eco,setup_slack_ns,0.027712
+lionfish_cac-eco,power_mw,66.9453
+lionfish_cac-eco,setup_slack_ns,0.037812
 lionfish_cac-eco,synth_cells,42966
 lionfish_cac-eco,timed_endpoints,36978
-lionfish_cac-eco,wire_length_um,473687
+lionfish_cac-eco,wire_length_um,474405
