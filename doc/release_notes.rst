@@ -87,6 +87,101 @@ Weaknesses and misses
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
 
+Release 1.3
+-----------
+
+Release 1.3 is built from commit ``fcb5b43``. It keeps the RTL, signal
+pins, outline, floorplan regions, M9 grid, clocks, constraints and
+spare-cell plan of 1.2, and recovers power and cells, so every base layer
+is new. Later fixes are metal-only ECOs on its final database.
+
+What changed
+~~~~~~~~~~~~
+
+- Scan chains are stitched by clock-gate leaf within their bands, so 929
+  of the 8,835 links cross between gated branches (1.2: 3,077). With the
+  hold stage's own changes, the block holds 991 hold cells (1.2: 4,306)
+  and 49,820 placed cells (1.2: 54,989).
+- Each input's first buffer is fixed beside its pin, at most 2.22 um away
+  (1.2: 43.7 um for ``cfg_load``), and the floorplan check holds that
+  distance. The timing models now agree with flat timing within 0.85 ps on
+  every port (1.2: 1.99 ps).
+- After setup repair on global routes, registers and other cells with
+  slack move to a slower threshold and a smaller size. The standard cells
+  draw 13.33 mW at full load (1.2: 14.09 mW), 5.4% less. The register
+  files' 53.6 mW is their Liberty model's and unchanged.
+- The flops that drive the register files' address and data pins get a
+  delayed clock leaf where their hold at FF falls short. On this layout
+  none fell short, and four hold cells serve the register files.
+- The supply and signal pins are those of 1.2. The current of each M9 pair
+  changed a little; the integration notes give the new figures.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit with an empty ``build/`` and
+an empty HOME, one ``make signoff`` rebuilt the block from the RTL to GDS
+in 63 minutes and ended ``SIGNOFF PASS lionfish_cac: 28 passed``, with the
+sign-off record matched and every goal met, and every own check passed on
+the same netlist, the final netlist's equivalence proof and the port buffer
+check included. ``signoff run signoff/lionfish_cac.toml --release`` on the
+same build ended ``SIGNOFF PASS lionfish_cac: 28 passed`` in 19 minutes.
+The final DEF, netlist and GDS were identical byte for byte to those of the
+working build. The runs are in the run record "Release 1.3 runs".
+
+==============================  ==========================  ==========  ==========
+figure                          specification or aim        1.2         1.3
+==============================  ==========================  ==========  ==========
+setup, func, SS, 5% OCV         slack >= 0 at 943 ps        +27.7 ps    +37.8 ps
+hold, func, FF                  slack >= 0                  +10.7 ps    +11.9 ps
+placed cells                    about 50,000                54,989      49,820
+hold cells                      1,312 at most (aim)         4,306       991
+spare cells                     1.5 to 2% of placed cells   1.69%       1.86%
+standard-cell power, full load  12.7 mW (aim)               14.09 mW    13.33 mW
+IR drop at full load, VDD       2% per rail                 1.00%       1.35%
+IR drop at full load, VSS       2% per rail                 0.93%       1.10%
+idle ratio                      15% at most                 3.7%        3.4%
+SLVT share                      25% at most                 10.2%       8.2%
+clk insertion, SS mean          250 ps budget               237.0 ps    239.8 ps
+die area                        21,037 um2 at most          21,036 um2  21,036 um2
+==============================  ==========================  ==========  ==========
+
+The aims are the release's, not the specification's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The same views as 1.2, from the 1.3 final database, and ``make handoff``
+and ``make test-handoff`` pass. The abstract's M9 pins stand at 1.2's
+pairs. The stand-alone constraints agree with sign-off's within 0.50 ps in
+both modes, and the timing models with flat timing within 0.85 ps
+(``cfg_load`` 0.13 ps, 1.2: 1.99 ps). The chip's port budgets hold with the
+slack in the integration notes.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- Standard-cell power is 13.33 mW, 5.4% below 1.2, not the 10% aimed at
+  (12.7 mW). Three different attempts are in the run record "Layout of
+  release 1.3". The registers and the clock tree that drives them draw
+  8.4 mW of the 13.3 mW, most of it the flops' clock pins, which the
+  layout cannot change.
+- The IR drop rose to 1.35% on VDD, at cells of the output FIFO at the
+  east edge, 9 to 10 um from a VDD stack; it stays under the release's
+  1.8% aim.
+- The 1.2 notes put the tree stage's 1,833 hold cells down to the register
+  files. The split of 1.2 shows that 105 of them served the register files
+  and 1,571 scan links (run record "Power and hold cells of release 1.2").
+- DRC was judged on sampled windows: five draws read 138 of the die's 234
+  windows (run record "Layout of release 1.3").
+- LVS without device extraction, no register file layout, typical-only
+  register file timing, one RC model, the power-up reset order and the
+  surviving mutants stand as in 1.1.
+- The ECO stage was tried on a copy of the 1.3 layout with a deliberate
+  change and passed the ECO's whole sign-off, with hold at FF +9.9 ps on
+  the change's own path (run record "Metal-only ECO trial on release
+  1.3"). No ECO is applied.
+
 Release 1.2
 -----------
 
