@@ -49,6 +49,11 @@ What changed
   this layout every group had +15.4 ps or more at FF before hold repair
   (the register files' clock led the registers by 21.5 ps at SS), so no
   leaf was needed, and four hold cells serve the register files in all.
+  The stage gave those paths 351 to 441 ps of setup at SS, and sign-off's
+  worst hold at FF (+11.9 ps) and setup at SS (+37.8 ps) bound them. The
+  cap came from a trial: without it, leaves of 40 ps on the write data
+  flops moved about 300 hold cells from the register files onto the flops'
+  own inputs (1,530 hold cells against 1,280).
 - Cells not to use (G2). The layout's list is its own: the xp33 cells,
   delay cells outside hold repair, registers outside the scan plan and the
   clock gate variants, each with its reason in the settings. The sub-x1
@@ -264,3 +269,7 @@ What went unchecked
   checks were not run.
 - The power aim of 10% is missed (13.33 mW, 5.4% below 1.2); the release
   notes and the README list it as open.
+- The register file read slack fell from +117.9 to +88.6 ps at SS, still
+  passing; the recovery took slack from paths that had it.
+- The launch leaves were needed nowhere on this layout, so their effect on
+  a layout that needs them is not measured.
