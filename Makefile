@@ -3,8 +3,20 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-BUILD := build
-SIGNOFF_CONFIG := signoff/lionfish_cac.toml
+# SPEED GRADES
+# The 1.06 GHz grade is the default. GRADE=g1150 selects the 1.15 GHz grade, built from the same
+# scripts in build/g1150 with its own design description, functional constraints and sign-off
+# configuration; every check and view that uses the period takes it from those files. A grade
+# whose description and constraints give clk different periods is refused before anything runs.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+DESIGN := design$(GRADE_SUFFIX).json
+FUNC_SDC := constraints/lionfish_cac$(GRADE_SUFFIX)_func.sdc
+SIGNOFF_CONFIG := signoff/lionfish_cac$(GRADE_SUFFIX).toml
+PERIOD_PS := $(shell python3 checks/grade_period.py --design $(DESIGN) --sdc $(FUNC_SDC))
+$(if $(PERIOD_PS),,$(error the grade '$(GRADE)' is refused))
+PERIOD_NS := $(shell python3 -c 'print($(PERIOD_PS) / 1000)')
 
 all: place
 
@@ -46,6 +58,21 @@ STAMP_picture := flow/save_image.tcl
 $(FLOW_BUILD)/%.odb: export FLOW_DIR = $(FLOW_BUILD)
 $(FLOW_BUILD)/%.odb: export NETLIST = $(SYNTH_NETLIST)
 $(FLOW_BUILD)/%.odb: export SDC = $(FUNC_SDC)
+
+# A grade other than the default keeps the default grade's floorplan: its floorplan stage plans the
+# array and the regions on the unit areas that the default grade's floorplan stage wrote, and its
+# pins are copied from that grade's placed DEF.
+ifneq ($(GRADE),)
+PLAN_AREAS := build/flow/plan_areas.tcl
+PLAN_PINS := build/flow/7_place.def
+$(PLAN_AREAS) $(PLAN_PINS) &: FORCE
+	PLAN_AREAS= PLAN_PINS= $(MAKE) --no-print-directory GRADE= build/flow/7_place.odb
+	test -f $(PLAN_AREAS) -a -f $(PLAN_PINS)
+STAMP_floorplan += $(PLAN_AREAS) $(PLAN_PINS)
+$(call stamp,floorplan): $(PLAN_AREAS) $(PLAN_PINS)
+$(FLOW_BUILD)/%.odb: export PLAN_AREAS := $(PLAN_AREAS)
+$(FLOW_BUILD)/%.odb: export PLAN_PINS := $(PLAN_PINS)
+endif
 
 $(FLOW_BUILD)/1_floorplan.odb: $(call stamp,floorplan) $(SYNTH_NETLIST)
 	$(call pnr_stage,flow/floorplan.tcl,floorplan)
@@ -170,7 +197,27 @@ FINAL_FILES := $(addprefix $(FLOW_BUILD)/final.,def v gds png)
 $(FINAL_FILES): $(FLOW_BUILD)/11_final.odb
 	test -f $@
 
+# A placement repaired on global routes, stopped before power recovery, with its setup endpoints
+# grouped by class: make route-classes GRADE=g1150
+$(FLOW_BUILD)/9_repaired.odb: export ROUTE_STOP = repaired
+$(FLOW_BUILD)/9_repaired.odb: $(call stamp,route) $(FLOW_BUILD)/8_cts.odb
+	$(call pnr_stage,flow/route.tcl,route_repaired)
+
+# The default grade's signed-off netlist and parasitics at SS under this grade's constraints, with
+# the same classes and each clock gate's enable bound on the insertion delay. It reads the default
+# grade's sign-off: make quick-look GRADE=g1150 after make signoff
+QUICK_LOOK_NETLIST := build/flow/final.v
+QUICK_LOOK_SPEF := build/signoff/full/parasitics/SS.spef
+quick-look: export NETLIST = $(QUICK_LOOK_NETLIST)
+quick-look: export SPEF = $(QUICK_LOOK_SPEF)
+quick-look: export SDC = $(FUNC_SDC)
+quick-look: export OUT = $(FLOW_BUILD)/quick_look_classes.txt
+quick-look:
+	test -f $(QUICK_LOOK_NETLIST) -a -f $(QUICK_LOOK_SPEF)
+	$(call pnr_stage,flow/timing_classes_netlist.tcl,quick_look)
+
 cts: $(FLOW_BUILD)/8_cts.odb
+route-classes: $(FLOW_BUILD)/9_repaired.odb
 route: $(FLOW_BUILD)/9_route.odb
 eco: $(FLOW_BUILD)/10_eco.odb
 final: $(FINAL_FILES)
@@ -178,6 +225,8 @@ final: $(FINAL_FILES)
 # Clock insertion, skew and port registers against the mean at SS and FF, on any stage's
 # database: make clock-report CLOCK_STAGE=9_route
 CLOCK_STAGE ?= 11_final
+clock-report test-clock-report: export FLOW_DIR = $(FLOW_BUILD)
+clock-report test-clock-report: export SDC = $(FUNC_SDC)
 clock-report: export STAGE = $(CLOCK_STAGE)
 clock-report: $(FLOW_BUILD)/$(CLOCK_STAGE).odb
 	$(call pnr_stage,flow/clock_report.tcl,clock_report_$(CLOCK_STAGE))
@@ -189,7 +238,7 @@ test-clock-report: $(FLOW_BUILD)/8_cts.odb
 	if $(call pnr_stage,flow/clock_report.tcl,clock_report_unpadded_wake); then \
 		echo "the clock report passed a wake flop on the short branch"; exit 1; fi
 
-.PHONY: $(FLOW_CLOSING) clock-report test-clock-report
+.PHONY: $(FLOW_CLOSING) route-classes quick-look clock-report test-clock-report
 
 # HAND-OFF
 # The views of the block for the chip, all from the final database, with checks of the abstract,
@@ -210,7 +259,7 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOF
 
 # One session writes the abstract, both netlists and the parasitics.
 $(HANDOFF)/$(TOP).lef: flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
-	$(call pnr_handoff,flow/handoff.tcl,$(HANDOFF),handoff,FLOW_DIR=$(FLOW_BUILD))
+	$(call pnr_handoff,flow/handoff.tcl,$(HANDOFF),handoff,FLOW_DIR=$(FLOW_BUILD) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC))
 
 $(filter-out %.lef,$(HANDOFF_LAYOUT)): $(HANDOFF)/$(TOP).lef
 	test -f $@
@@ -236,8 +285,10 @@ $(HANDOFF_CELLS)/%.lib: flow/handoff_liberty.py $(ASAP7)/lib/NLDM/%.lib
 # and corner, set up as the constraints check times them. make build/handoff/arrivals/shift_ff.txt
 HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/arrivals/$(mode)_$(corner).txt))
 
+# The sign-off's constraints of a mode: the grade's in func, the shared ones in shift
+handoff_signoff_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(SHIFT_SDC))
 handoff_arrivals = MODE=$(1) CORNER=$(2) OUT=$(3) TOP=$(TOP) NETLIST=$(FLOW_BUILD)/final.v \
-	SDC=constraints/$(TOP)_$(1).sdc SPEF=$(call handoff_spef,$(2)) \
+	SDC=$(call handoff_signoff_sdc,$(1)) SPEF=$(call handoff_spef,$(2)) \
 	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit flow/handoff_arrivals.tcl > $(basename $(3)).log 2>&1
 
 $(HANDOFF)/arrivals/%.txt: export LIBERTY_FILES = $(call handoff_libraries,$(call handoff_upper,$*))
@@ -255,12 +306,14 @@ $(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
 	cp $< $@
 
 # The constraints of the chip's view, and the copies that the timing models are written from,
-# which leave the driving cell out.
-$(HANDOFF_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt
-	python3 flow/handoff_sdc.py $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt $(HANDOFF)
+# which leave the driving cell out. Budgets, uncertainties and the shift mode come from the limits,
+# and clk's functional period from the grade's design description.
+$(HANDOFF_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(DESIGN) $(HANDOFF)/clock_arrivals.txt
+	python3 flow/handoff_sdc.py --design $(DESIGN) $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt $(HANDOFF)
 
-$(HANDOFF_MODEL_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt
-	python3 flow/handoff_sdc.py --no-driver $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt $(HANDOFF)/model
+$(HANDOFF_MODEL_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(DESIGN) $(HANDOFF)/clock_arrivals.txt
+	python3 flow/handoff_sdc.py --no-driver --design $(DESIGN) $(HANDOFF_LIMITS) $(HANDOFF)/clock_arrivals.txt \
+		$(HANDOFF)/model
 
 # One session for each mode and corner: make build/handoff/lionfish_cac_func_ff.lib
 handoff_mode = $(word 1,$(subst _, ,$(1)))
@@ -298,7 +351,7 @@ $(HANDOFF_CHECK)/flat_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HA
 
 $(HANDOFF_CHECK)/signoff_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $(HANDOFF_LAYOUT) $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_SEQ)
 	mkdir -p $(@D)
-	$(call handoff_ports,$@,$*,$(TOP),$(FLOW_BUILD)/final.v,constraints/$(TOP)_$(call handoff_mode,$*).sdc,\
+	$(call handoff_ports,$@,$*,$(TOP),$(FLOW_BUILD)/final.v,$(call handoff_signoff_sdc,$(call handoff_mode,$*)),\
 		$(call handoff_spef,$*))
 
 $(HANDOFF_CHECK)/model_%.tsv: checks/handoff_ports.tcl $(HANDOFF_CHECK)/wrapper.v $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_SDC)
@@ -423,9 +476,28 @@ cases:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# GRADE FILES
+# Each grade's functional constraints are the default grade's with the grade's period, and the
+# committed ones are what the generator writes.
+GRADES := g1150
+GRADE_SDC := $(foreach grade,$(GRADES),constraints/$(TOP)_$(grade)_func.sdc)
+grade-files:
+	$(foreach grade,$(GRADES),python3 constraints/grade_sdc.py design_$(grade).json constraints/$(TOP)_$(grade)_func.sdc &&) true
+	git diff --exit-code --stat -- $(GRADE_SDC)
+
+# A grade whose constraints give clk another period than its description must be refused before
+# anything runs: here the 1.15 GHz grade with the default grade's constraints.
+GRADE_TEST = $(CHECKS)/grade
+test-grade-period:
+	mkdir -p $(GRADE_TEST)
+	! $(MAKE) --no-print-directory -n synth GRADE=g1150 FUNC_SDC=constraints/$(TOP)_func.sdc 2>&1 \
+		| tee $(GRADE_TEST)/period.log
+	grep -q '^grade period: REFUSED design_g1150.json gives clk 870 ps and constraints/$(TOP)_func.sdc gives it 943 ps$$' \
+		$(GRADE_TEST)/period.log
+
 # CONTINUOUS INTEGRATION
-ci: cases function place check-floorplan test-check-floorplan test-check-floorplan-spares test-pdn-stacks \
-	equivalence-placed early \
+ci: cases grade-files test-grade-period function place check-floorplan test-check-floorplan \
+	test-check-floorplan-spares test-pdn-stacks equivalence-placed early \
 	slvt-share rf-read-slack reset-x test-slvt-share test-rf-read-slack test-reset-x
 
 clean:
@@ -434,7 +506,7 @@ clean:
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
 	test-check-floorplan-spares check-floorplan-ports test-check-floorplan-ports test-pdn-stacks equivalence-placed \
-	function early signoff cases ci clean
+	function early signoff cases grade-files test-grade-period ci clean
 
 # OWN SIGN-OFF CHECKS
 # Targets that the sign-off command does not measure, each on one netlist at a time:
@@ -492,7 +564,7 @@ test-slvt-share:
 idle-ratio test-idle-ratio: export LIBERTY_FILES = $(CHECK_LIBERTY_TT)
 idle-ratio test-idle-ratio: export LEF_FILES = $(CHECK_LEF)
 idle_ratio = python3 checks/idle_ratio.py $(1) $(2) --cells $(CHECK_MODELS) --macro $(MACRO_MODELS) \
-	--bench tb/lionfish_cac_tb.sv --sdc $(FUNC_SDC) --out $(3)
+	--bench tb/lionfish_cac_tb.sv --design $(DESIGN) --sdc $(FUNC_SDC) --out $(3)
 idle_parasitics = $(if $(CHECK_SPEF_TT),--spef $(CHECK_SPEF_TT),--def $(CHECK_DEF))
 
 idle-ratio: $(CHECK_MODELS)
@@ -512,7 +584,7 @@ test-idle-ratio: $(CHECK_MODELS)
 
 rf-read-slack test-rf-read-slack: export LIBERTY_FILES = $(CHECK_LIBERTY_SS)
 rf-read-slack test-rf-read-slack: export LEF_FILES = $(CHECK_LEF)
-rf_read = LIMITS=signoff/lionfish_cac.limits.toml OUT=$(2) $(1) \
+rf_read = LIMITS=signoff/lionfish_cac.limits.toml DESIGN=$(or $(3),$(DESIGN)) OUT=$(2) $(1) \
 	openroad -no_init -no_splash -exit checks/rf_read_slack.tcl 2>&1 | grep -v '^\[WARNING STA-1212\]'
 rf_read_design = $(if $(CHECK_SPEF_SS),NETLIST=$(CHECK_NETLIST) SPEF=$(CHECK_SPEF_SS),DEF=$(CHECK_DEF)) CLOCK=$(CHECK_CLOCK)
 
@@ -521,7 +593,8 @@ rf-read-slack:
 	$(call rf_read,$(rf_read_design),$(CHECKS)/rf_read/$(CHECK_NAME)) | tee $(CHECKS)/rf_read/$(CHECK_NAME).log
 	grep -q '^rf_read slack: PASS' $(CHECKS)/rf_read/$(CHECK_NAME).log
 
-# A read path far longer than a cycle, and a netlist with no register of the group
+# A read path far longer than a cycle, a netlist with no register of the group, and a design
+# description without clk's period
 test-rf-read-slack:
 	mkdir -p $(CHECKS)/rf_read
 	python3 checks/make_rf_read_cases.py
@@ -531,31 +604,40 @@ test-rf-read-slack:
 	! $(call rf_read,NETLIST=tests/cases/rf_read_no_group.v,$(CHECKS)/rf_read/no_group) \
 		| tee $(CHECKS)/rf_read/no_group.log
 	grep -q '^rf_read slack: FAIL the rf_read group is empty' $(CHECKS)/rf_read/no_group.log
+	sed -E '/"period_ns": 0\./d' $(DESIGN) > $(CHECKS)/rf_read/no_period.json
+	! $(call rf_read,NETLIST=tests/cases/rf_read_slow.v,$(CHECKS)/rf_read/no_period,$(CHECKS)/rf_read/no_period.json) \
+		| tee $(CHECKS)/rf_read/no_period.log
+	grep -q '^rf_read slack: FAIL no single period_ns of clk in ' $(CHECKS)/rf_read/no_period.log
 
 # The reset check runs in the four-state simulator, on the RTL and on the synthesized netlist.
-# Each is run with the ring reset released last and with the core reset released last.
+# Each is run with the ring reset released last and with the core reset released last, with the
+# grade's period: $(call reset_x,MAKE ARGUMENTS,LOG,PLUSARGS)
 reset_x = $(MAKE) --no-print-directory sim BENCH_TOP=reset_x_tb \
-	BENCH_FILES="checks/reset_x_tb.sv $(CHECK_MODELS)" $(1) 2>&1 | tee $(2)
-reset_x_passes = $(call reset_x,$(1),$(2)) && grep -q '^reset X: PASS' $(2)
+	BENCH_FILES="checks/reset_x_tb.sv $(CHECK_MODELS)" PLUSARGS="$(strip +period_ns=$(PERIOD_NS) $(3))" $(1) 2>&1 | tee $(2)
+reset_x_passes = $(call reset_x,$(1),$(2),$(3)) && grep -q '^reset X: PASS' $(2)
 
 reset-x: $(CHECK_MODELS) $(SYNTH_NETLIST)
 	mkdir -p $(CHECKS)/reset_x
 	$(call reset_x_passes,,$(CHECKS)/reset_x/rtl.log)
-	$(call reset_x_passes,PLUSARGS=+core_last,$(CHECKS)/reset_x/rtl_core_last.log)
+	$(call reset_x_passes,,$(CHECKS)/reset_x/rtl_core_last.log,+core_last)
 	$(call reset_x_passes,RTL=$(SYNTH_NETLIST),$(CHECKS)/reset_x/synth.log)
-	$(call reset_x_passes,RTL=$(SYNTH_NETLIST) PLUSARGS=+core_last,$(CHECKS)/reset_x/synth_core_last.log)
+	$(call reset_x_passes,RTL=$(SYNTH_NETLIST),$(CHECKS)/reset_x/synth_core_last.log,+core_last)
 
-# The ring's reset taken out, so cfg_sdo stays unknown
+# The ring's reset taken out, so cfg_sdo stays unknown, and a run without the period, where the
+# later PLUSARGS on the command line replaces the one with the period
 test-reset-x: $(CHECK_MODELS)
+	mkdir -p $(CHECKS)/reset_x
 	python3 checks/drop_reset.py rtl $(CHECKS)/reset_x/no_ring_reset
 	! $(call reset_x,RTL="$$(echo $(CHECKS)/reset_x/no_ring_reset/*.v)",$(CHECKS)/reset_x/no_ring_reset.log)
 	grep -q '^reset X: FAIL cfg_sdo is unknown' $(CHECKS)/reset_x/no_ring_reset.log
+	! $(call reset_x,PLUSARGS=+core_last,$(CHECKS)/reset_x/no_period.log)
+	grep -q '^reset X: FAIL no period_ns plusarg' $(CHECKS)/reset_x/no_period.log
 
 # The routed netlist, whose chains end on reset flops, so that scan_out is known too
 reset-x-final: $(CHECK_MODELS) $(FLOW_BUILD)/final.v
 	mkdir -p $(CHECKS)/reset_x
 	$(call reset_x_passes,RTL=$(FLOW_BUILD)/final.v,$(CHECKS)/reset_x/final.log)
-	$(call reset_x_passes,RTL=$(FLOW_BUILD)/final.v PLUSARGS=+core_last,$(CHECKS)/reset_x/final_core_last.log)
+	$(call reset_x_passes,RTL=$(FLOW_BUILD)/final.v,$(CHECKS)/reset_x/final_core_last.log,+core_last)
 
 checks: scan-flush slvt-share idle-ratio rf-read-slack reset-x
 
@@ -633,7 +715,7 @@ $(ECO_SOURCE)/patched.txt: $(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*
 	printf '%s\n' $(ECO_PATCHES) > $@
 
 # The design's description with its sources and bench taken from the patched copies
-$(ECO_BUILD)/design.json: design.json $(ECO_SOURCE)/patched.txt
+$(ECO_BUILD)/design.json: $(DESIGN) $(ECO_SOURCE)/patched.txt
 	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $< > $@
 
 $(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCE)/patched.txt tools/synth.tcl $(FUNC_SDC)
@@ -643,6 +725,7 @@ $(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCE)/patched.txt tools/synth.tcl $(FUNC_SD
 $(ECO_BUILD)/final.odb: export FLOW_DIR = $(ECO_BUILD)
 $(ECO_BUILD)/final.odb: export START_DIR = $(ECO_START)
 $(ECO_BUILD)/final.odb: export ECO_MAP = $(ECO)/map.tcl
+$(ECO_BUILD)/final.odb: export SDC := $(FUNC_SDC)
 $(ECO_BUILD)/final.odb: export SHIFT_SDC := $(SHIFT_SDC)
 $(ECO_BUILD)/final.odb: flow/eco_metal.tcl flow/eco_procs.tcl flow/merge_gds.py $(FLOW_CLOSING_COMMON) \
 		$(ECO)/map.tcl $(ECO_BUILD)/synth/$(TOP).v
@@ -657,9 +740,12 @@ eco-synth: $(ECO_BUILD)/synth/$(TOP).v
 eco-metal: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
 
 # Sign-off of the ECO in groups, each with its own folder: make eco-signoff ECO=... ECO_ONLY=frozen,equiv
-# With ECO_ONLY empty the whole sign-off runs.
+# With ECO_ONLY empty the whole sign-off runs. The configuration's defaults serve the default
+# grade, and another grade passes its name suffix and its goals.
+ECO_GRADE = $(if $(GRADE),-D grade=-$(GRADE) -D grade_goals=signoff/grade_$(GRADE).toml)
 eco-signoff: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D eco_build=$(ECO_BUILD) -D start=$(ECO_START) \
+		-D func_sdc=$(FUNC_SDC) $(ECO_GRADE) \
 		$(if $(ECO_ONLY),--only $(ECO_ONLY)) --out $(ECO_SIGNOFF_OUT)/$(if $(ECO_ONLY),$(subst $(comma),_,$(ECO_ONLY)),full)
 
 # The stage must refuse a mapping that moves a cell: the trial's mapping with a spare turned over.
@@ -667,6 +753,7 @@ ECO_TEST := $(BUILD)/eco/test_moved_cell
 test-eco-metal: export FLOW_DIR = $(ECO_TEST)
 test-eco-metal: export START_DIR = $(ECO_START)
 test-eco-metal: export ECO_MAP = tests/cases/eco_moved_cell.tcl
+test-eco-metal: export SDC := $(FUNC_SDC)
 test-eco-metal: export SHIFT_SDC := $(SHIFT_SDC)
 test-eco-metal:
 	test -f $(ECO_START)/11_final.odb

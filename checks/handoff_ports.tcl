@@ -30,6 +30,7 @@ if {[catch {
   }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+  puts [format "handoff ports: clk period %.0f ps from %s" [get_property [get_clocks clk] period] $::env(SDC)]
   if {$spef ne ""} {
     read_spef $spef
     report_parasitic_annotation

@@ -19,7 +19,7 @@ parser.add_argument("--cells", type=Path, required=True, help="cell models from 
 parser.add_argument("--macro", type=Path, action="append", default=[])
 parser.add_argument("--bench", type=Path, action="append", default=[])
 parser.add_argument("--sdc", type=Path, required=True)
-parser.add_argument("--design", type=Path, default=Path("design.json"), help="gives the signed-off period")
+parser.add_argument("--design", type=Path, required=True, help="the grade's design description, for clk's period")
 parser.add_argument("--out", type=Path, required=True)
 args = parser.parse_args()
 here = Path(__file__).parent
@@ -43,7 +43,12 @@ for path in inputs:
     if not path.is_file():
         fail(f"missing {path}")
 args.out.mkdir(parents=True, exist_ok=True)
-period_ns = json.loads(args.design.read_text())["clocks"][0]["period_ns"]
+periods = [clock.get("period_ns") for clock in json.loads(args.design.read_text()).get("clocks", [])
+           if clock.get("port") == "clk"]
+if len(periods) != 1 or not isinstance(periods[0], (int, float)):
+    fail(f"{args.design} gives clk no single period_ns")
+period_ns = periods[0]
+print(f"idle ratio: clk period {period_ns * 1000:g} ps from {args.design}")
 
 # BUILD
 # Gate-level bench with the activity dump, built again when the content of a source changes.

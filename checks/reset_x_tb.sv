@@ -2,7 +2,6 @@
 
 module reset_x_tb;
 
-  localparam real CLK_PERIOD = 0.943;
   localparam real CFG_PERIOD = 10.0;
   localparam int RESET_CYCLES = 4;  // the specification's minimum for both resets
   localparam int SETTLE_CYCLES = 4;
@@ -53,8 +52,18 @@ module reset_x_tb;
   );
 
   // CLOCKS
+  // The core period is the grade's and comes from the command line, with no default to fall back on.
   // The ring clock starts at an odd phase, as the clocks are asynchronous.
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  real clk_period;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $display("reset X: FAIL no period_ns plusarg");
+      $fatal(1, "reset X: no clk period");
+    end
+    $display("reset X: clk period %0.3f ns", clk_period);
+    forever #(clk_period / 2) clk = ~clk;
+  end
 
   initial begin
     #1.37;

@@ -4,26 +4,37 @@ proc fail {reason} {
 }
 
 proc measure {} {
-  foreach name {LIBERTY_FILES LEF_FILES LIMITS OUT} {
+  foreach name {LIBERTY_FILES LEF_FILES LIMITS DESIGN OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
   }
-  foreach path [concat $::env(LIBERTY_FILES) $::env(LEF_FILES) $::env(LIMITS)] {
+  foreach path [concat $::env(LIBERTY_FILES) $::env(LEF_FILES) $::env(LIMITS) $::env(DESIGN)] {
     if {![file isfile $path]} { fail "missing $path" }
   }
   file mkdir $::env(OUT)
   set_thread_count 4
 
+  # PERIOD
+  # The grade's design description gives the period. The limits' period is only the longest allowed.
+  set design [read [open $::env(DESIGN)]]
+  set periods {}
+  foreach entry [regexp -all -inline {\{[^{}]*\}} $design] {
+    if {[regexp {"port"\s*:\s*"clk"} $entry] && [regexp {"period_ns"\s*:\s*([0-9.]+)} $entry -> value]} {
+      lappend periods $value
+    }
+  }
+  if {[llength $periods] != 1} { fail "no single period_ns of clk in $::env(DESIGN)" }
+  set period [lindex $periods 0]
+  puts "rf_read clock: clk period [format %g [expr {$period * 1000}]] ps from $::env(DESIGN)"
+
   # LIMITS
   set limits [read [open $::env(LIMITS)]]
-  set period ""
   foreach block [lrange [split [string map {"\[\[" "\x01"} $limits] "\x01"] 1 end] {
     if {[regexp {^timing\.clock\]\]} $block] && [regexp {name = \["clk"\]} $block] &&
         [regexp {modes = \["func"\]} $block]} {
-      regexp {period_ns = ([0-9.]+)} $block -> period
       regexp {uncertainty_ns = \[\s*([0-9.]+)\s*,\s*([0-9.]+)\s*\]} $block -> hold_uncertainty setup_uncertainty
     }
   }
-  if {$period eq "" || ![info exists setup_uncertainty]} { fail "no func clock clk in $::env(LIMITS)" }
+  if {![info exists setup_uncertainty]} { fail "no func clock clk in $::env(LIMITS)" }
 
   # DESIGN
   foreach lib $::env(LIBERTY_FILES) { read_liberty $lib }

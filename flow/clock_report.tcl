@@ -13,6 +13,7 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 update_parasitics
 puts "clock report of $database"
+puts [format "clk period %.0f ps from %s" [get_property [get_clocks clk] period] $sdc_file]
 
 # ARRIVALS
 set limit 30.0

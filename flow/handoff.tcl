@@ -7,6 +7,7 @@ file mkdir $handoff_dir
 
 # DESIGN
 load_corners 11_final
+puts "constraints: func $sdc_file, shift $shift_sdc_file"
 
 # ABSTRACT
 # Every layer that the block draws on is blocked over the whole die, so the

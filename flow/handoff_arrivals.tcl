@@ -31,6 +31,7 @@ if {[catch {
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
+  puts [format "handoff arrivals: clk period %.0f ps from %s" [get_property [get_clocks clk] period] $::env(SDC)]
   read_spef $spef
   report_parasitic_annotation
 

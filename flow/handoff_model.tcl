@@ -25,6 +25,7 @@ if {[catch {read_sdc $model_sdc} message]} {
   exit 1
 }
 relaxed_queries
+puts [format "clk period %.0f ps from %s" [get_property [get_clocks clk] period] $model_sdc]
 # The output load of the constraints is timed wrongly until the parasitics
 # are read again.
 read_spef $spef_file

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import json
 import sys
 import tomllib
 from pathlib import Path
@@ -46,6 +47,14 @@ def picoseconds(value):
     return f"{value * 1000:g}"
 
 
+# The grade's period of clk in func. The specification's is only the longest allowed.
+def grade_period(path):
+    entries = [clock for clock in json.loads(path.read_text()).get("clocks", []) if clock.get("port") == "clk"]
+    if len(entries) != 1 or not isinstance(entries[0].get("period_ns"), (int, float)):
+        fail(f"{path} gives clk no single period_ns")
+    return entries[0]["period_ns"]
+
+
 def budget(limits, ports, mode, key, side):
     values = {first_entry(limits["timing"]["port"], port.replace("[*]", "[0]"), mode, key)[side] for port in ports}
     if len(values) != 1:
@@ -69,12 +78,13 @@ def read_arrivals(path):
 
 
 # CONSTRAINTS
-def clocks(limits, mode):
+def clocks(limits, mode, core_period):
     lines = ["# CLOCKS"]
     entries = limits["timing"]["clock"]
     periods = {}
     for clock in ("clk", "cfg_clk"):
-        periods[clock] = picoseconds(first_entry(entries, clock, mode, "period_ns"))
+        period = core_period if (clock, mode) == ("clk", "func") else first_entry(entries, clock, mode, "period_ns")
+        periods[clock] = picoseconds(period)
         lines.append(f"create_clock -name {clock} -period {periods[clock]} [get_ports {clock}]")
     lines.append("set_propagated_clock [get_clocks {clk cfg_clk}]")
     for clock in ("clk", "cfg_clk"):
@@ -223,9 +233,9 @@ def exceptions(mode, periods):
     return lines
 
 
-def constraints(limits, mode, arrivals, with_driver):
+def constraints(limits, mode, arrivals, with_driver, core_period):
     lines = ["set_units -time ps -capacitance fF", ""]
-    clock_lines, periods = clocks(limits, mode)
+    clock_lines, periods = clocks(limits, mode, core_period)
     lines += clock_lines
     lines += (MODE_FUNC if mode == "func" else MODE_SHIFT).splitlines() + [""]
     lines += DERATES.splitlines() + [""]
@@ -241,16 +251,21 @@ def main():
     parser.add_argument("arrivals", type=Path)
     parser.add_argument("out", type=Path)
     parser.add_argument("--no-driver", action="store_true", help="leave out set_driving_cell, for the timing models")
+    parser.add_argument("--design", type=Path, required=True, help="the grade's design description, for clk's period")
     args = parser.parse_args()
-    for path in (args.limits, args.arrivals):
+    for path in (args.limits, args.arrivals, args.design):
         if not path.is_file():
             fail(f"missing {path}")
     limits = tomllib.loads(args.limits.read_text())
     arrivals = read_arrivals(args.arrivals)
+    core_period = grade_period(args.design)
+    if core_period > first_entry(limits["timing"]["clock"], "clk", "func", "period_ns"):
+        fail(f"{args.design} gives clk {picoseconds(core_period)} ps, longer than the specification's period")
+    print(f"handoff SDC: clk period {picoseconds(core_period)} ps in func from {args.design}")
     args.out.mkdir(parents=True, exist_ok=True)
     for mode in GROUPS:
         path = args.out / f"{DESIGN}_{mode}.sdc"
-        path.write_text(constraints(limits, mode, arrivals, not args.no_driver))
+        path.write_text(constraints(limits, mode, arrivals, not args.no_driver, core_period))
         print(f"wrote {path}")
 
 

@@ -1,14 +1,18 @@
-name = "lionfish_cac-eco"
-include = ["signoff/lionfish_cac.limits.toml", "$eco/signoff.toml"]
+name = "lionfish_cac-eco$grade"
+include = ["signoff/lionfish_cac.limits.toml", "$grade_goals", "$eco/signoff.toml"]
 design = "$eco_build/design.json"
 
-# make eco-signoff passes the ECO's folder, its build folder and the released layout that it
-# started from. The ECO's own signoff.toml lists what the change makes of the findings, such as
-# constant outputs.
+# make eco-signoff passes the ECO's folder, its build folder, the released layout that it started
+# from and the grade's functional constraints, and for a grade other than the default also the
+# grade's suffix and goals. The ECO's own signoff.toml lists what the change makes of the
+# findings, such as constant outputs.
 [vars]
 eco = "tests/cases/eco_trial"
 eco_build = "build/eco/eco_trial"
 start = "build/flow"
+func_sdc = "constraints/lionfish_cac_func.sdc"
+grade = ""
+grade_goals = "signoff/grade_default.toml"
 
 [files]
 synth = "$eco_build/synth/lionfish_cac.v"
@@ -42,7 +46,7 @@ model = ["rtl/macro/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/lionfish_cac_func.sdc"]
+sdc = ["$func_sdc"]
 
 [[mode]]
 name = "shift"
