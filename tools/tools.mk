@@ -8,7 +8,6 @@ EQCHECK ?= eqcheck
 TOP := lionfish_cac
 RTL := $(wildcard rtl/*.v)
 MACRO_MODELS := $(wildcard rtl/macro/*.v)
-FUNC_SDC := constraints/lionfish_cac_func.sdc
 SHIFT_SDC := constraints/lionfish_cac_shift.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 
@@ -23,12 +22,12 @@ STAMP_synth := tools/synth.tcl $(RTL) $(FUNC_SDC)
 
 $(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(@D)
-	$(SYNTH) tools/synth.tcl -out $(@D) 2>&1 | tee $(@D)/synth.log
+	$(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -out $(@D) 2>&1 | tee $(@D)/synth.log
 
 # Window sizes for the trial placements: make size-14
 size-%: tools/synth.tcl $(RTL) $(FUNC_SDC)
 	mkdir -p $(BUILD)/size/w$*
-	$(SYNTH) tools/synth.tcl -window_cols $* -out $(BUILD)/size/w$* 2>&1 | tee $(BUILD)/size/w$*/synth.log
+	$(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -window_cols $* -out $(BUILD)/size/w$* 2>&1 | tee $(BUILD)/size/w$*/synth.log
 
 # LAYOUT
 # A stage script in flow/ runs on 8 threads with its own log: $(call pnr_stage,flow/place.tcl,place)
@@ -115,7 +114,7 @@ pnr_handoff = mkdir -p $(2) && $(4) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(2) 
 
 # METAL-ONLY ECO
 # The patched RTL in a folder of its own: $(call eco_synth,RTL_DIR,OUT_DIR)
-eco_synth = mkdir -p $(2) && $(SYNTH) tools/synth.tcl -rtl $(1) -out $(2) 2>&1 | tee $(2)/synth.log
+eco_synth = mkdir -p $(2) && $(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -rtl $(1) -out $(2) 2>&1 | tee $(2)/synth.log
 
 # The ECO stage on 8 threads with its log in the ECO's folder: $(call pnr_eco,SCRIPT,DIR,LOG)
 pnr_eco = mkdir -p $(2) && $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
