@@ -192,6 +192,20 @@ proc route_violations {file} {
   return $count
 }
 
+# Nets that the router's report names in its violations
+proc violation_nets {file} {
+  set block [ord::get_db_block]
+  set stream [open $file r]
+  set nets {}
+  foreach {- name} [regexp -all -inline -line {^\s*srcs:.*?net:(\S+)} [read $stream]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  close $stream
+  return [dict values $nets]
+}
+
 # SLACK
 proc worst_slack_ps {side} {
   set worst ""

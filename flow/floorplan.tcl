@@ -68,6 +68,25 @@ foreach unit [dict keys $unit_area] {
           [dict get $unit_count $unit] [dict get $unit_area $unit] [dict get $unit_scan_area $unit]]
 }
 
+# PLAN AREAS
+# The array and the regions are planned on the units' areas, written here in
+# full for another grade. A grade that keeps the default grade's floorplan
+# plans on that grade's areas, which PLAN_AREAS names, and its own netlist
+# only fills the regions.
+set plan_out [open $flow_dir/plan_areas.tcl w]
+foreach unit [dict keys $unit_scan_area] {
+  puts $plan_out [format "dict set unit_scan_area %s %.17g" $unit [dict get $unit_scan_area $unit]]
+}
+close $plan_out
+set plan_areas [env_or PLAN_AREAS ""]
+if {$plan_areas ne ""} {
+  source $plan_areas
+  puts "plan areas from $plan_areas:"
+  foreach unit [dict keys $unit_scan_area] {
+    puts [format "unit %-9s planned on %8.1f um2 with scan" $unit [dict get $unit_scan_area $unit]]
+  }
+}
+
 # OUTLINE
 # The core holds the placed area at 48%: the netlist's cells with scan flops,
 # grown by what the trial placement added. The die is 1.4:1, so the core is

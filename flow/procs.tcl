@@ -268,6 +268,11 @@ proc report_overflow {file} {
 }
 
 proc place_pins_on_edges {} {
+  set plan [env_or PLAN_PINS ""]
+  if {$plan ne ""} {
+    place_pins_as $plan
+    return
+  }
   set block [ord::get_db_block]
   set sides {west left east right north top south bottom}
   foreach {edge layer patterns} $::pin_plan {
@@ -285,6 +290,39 @@ proc place_pins_on_edges {} {
     set_io_pin_constraint -pin_names $names -region [dict get $sides $edge]:*
   }
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
+# A grade that keeps the default grade's pins copies each signal pin's layer,
+# shape and location from that grade's placed DEF, which PLAN_PINS names.
+proc place_pins_as {def_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set text [read [open $def_file r]]
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || $def_units != [$block getDefUnits]} {
+    puts "Error: $def_file has other distance units than the database"
+    exit 1
+  }
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE (?:SIGNAL|CLOCK)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set plan {}
+  foreach {- name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+    dict set plan [string map {\\ {}} $name] [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {SIGNAL CLOCK}} { continue }
+    set name [$bterm getName]
+    if {![dict exists $plan $name]} {
+      puts "Error: $def_file places no pin $name"
+      exit 1
+    }
+    lassign [dict get $plan $name] layer x0 y0 x1 y1
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+    incr placed
+  }
+  puts "pins: $placed placed as in $def_file"
 }
 
 # Cells that repair or scan added after the floorplan belong to no group, and

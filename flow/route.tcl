@@ -58,6 +58,24 @@ repair_design
 set setup_margin 15
 repair_timing -setup -setup_margin $setup_margin
 
+# MEASUREMENT STOP
+# A trial may stop here, repaired on global routes and before any power
+# recovery, with its failing setup endpoints grouped by class at SS in func:
+# ROUTE_STOP=repaired saves 9_repaired and ends the stage.
+if {[env_or ROUTE_STOP ""] eq "repaired"} {
+  source [file join [file dirname [info script]] timing_classes.tcl]
+  report_tns
+  report_wns
+  report_timing_classes $flow_dir/9_repaired_classes.txt "global routes, repaired, before recovery" ss
+  report_timing_classes $flow_dir/9_repaired_margin.txt "global routes, repaired, before recovery" ss \
+    [expr {$setup_margin + 10.0}]
+  report_gate_enables ss
+  report_checks -path_delay max -from [get_ports m_axis_tready] -format full_clock -digits 1
+  report_clock_arrivals {ss ff} 30.0
+  save_stage 9_repaired
+  exit 0
+}
+
 # POWER RECOVERY
 # Cells and registers on paths with slack move to a slower threshold and a
 # smaller size, keeping the margin that setup repair reached for detailed
@@ -112,6 +130,20 @@ detailed_route -output_drc $route_drc_file -bottom_routing_layer $min_signal_lay
   -top_routing_layer $max_signal_layer -droute_time_limit 5400
 set violations [route_violations $route_drc_file]
 puts "router violations: $violations"
+
+# A net left with violations loses its wires and is routed again, once.
+if {$violations > 0} {
+  set nets [violation_nets $route_drc_file]
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $route_drc_file -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer -droute_time_limit 1800
+  set violations [route_violations $route_drc_file]
+  puts "router violations after [llength $nets] nets were routed again: $violations"
+}
 set antennas [check_antennas -report_file $flow_dir/9_antenna.rpt]
 puts "antenna violations: $antennas"
 
