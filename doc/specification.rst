@@ -6,7 +6,9 @@ image signal processor. For every pixel it resamples R and B at a position
 displaced radially from the optical centre, leaves G in place, and then pulls
 R and B toward G where a purple fringe is detected. The block is hardened as
 one flat ASAP7 macro, ``lionfish_cac``, with a core clock of 1.06 GHz (943 ps)
-and two pixels per clock on both stream ports. The ports, registers and the
+and two pixels per clock on both stream ports. A faster speed grade of the
+same block runs the core clock at 1.15 GHz (870 ps) with the same RTL, pins,
+outline and cycle latency (Clocks, resets and modes). The ports, registers and the
 stream protocol are specified in the interface document (Lionfish-CAC
 interface); this document specifies the function, the number formats, the
 pipeline and the physical plan.
@@ -321,6 +323,8 @@ Clocks, resets and modes
 clock          edge    period              contents
 =============  ======  ==================  =====================================
 ``clk``        south   943 ps (func),      everything except the ring registers
+                       870 ps (func, 1.15
+                       GHz grade),
                        10 ns (shift)
 ``cfg_clk``    north   10 ns               ring shift, holding and status
                                            synchronizers
@@ -349,6 +353,36 @@ clock          edge    period              contents
   and one on ``cfg_clk``, and none mixes clocks or ends on a synchronizer's
   first stage. Every clock gate's test enable is ``scan_en``. The RTL has the
   scan ports, with ``scan_out`` tied low until the chains are stitched.
+
+Speed grades
+~~~~~~~~~~~~
+
+The default grade runs ``clk`` at 943 ps (1.06 GHz). The 1.15 GHz grade runs
+it at 870 ps in ``func`` and keeps everything else: ``cfg_clk``, the shift
+mode's clocks, the port delays of 424 ps and 377 ps (so each input has 446 ps
+and each output 493 ps inside the block), the uncertainty, the derates, the
+exceptions and the latency in cycles. Both grades have the same pins and
+supply straps, so the chip takes either with the same abstract.
+
+The root gate's enable is launched from gated flops one cycle earlier and
+captured at the root gate's own clock pin near the root, so the insertion
+delay at the launching flops comes out of that path, and the leaf gates'
+enable paths likewise. The budgets of mean insertion at SS are:
+
+=========  ==========  =========================================================
+grade      budget      derived from
+=========  ==========  =========================================================
+1.06 GHz   250 ps      the root gate's enable path within 943 ps, at RTL freeze
+1.15 GHz   280 ps      the gate enable paths of release 1.3 timed at 870 ps at SS
+=========  ==========  =========================================================
+
+For the 1.15 GHz grade, release 1.3's final netlist and parasitics were timed
+at 870 ps at SS. The tightest gate enable path is the root gate's, with
++53.1 ps of slack and its launching flop clocked at 239.9 ps, so those flops
+may be clocked up to 293.0 ps before it fails; the register files' gate
+allows 313.7 ps and every other gate 343 ps or more. Less the +10 ps of setup
+slack that the grade aims at, that leaves 283.0 ps, and the budget is 280 ps.
+Run record "Speed grade 1.15 GHz", quick look.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -476,7 +510,8 @@ Budgets
 =========================  =============================================  ==========================
 item                       budget                                         measured by
 =========================  =============================================  ==========================
-window read                one cycle, 943 ps less 28 ps and 5% OCV        own report line
+window read                one cycle (943 or 870 ps) less 28 ps and 5%    own report line
+                           OCV
 SRAM read to window        218 ps + 10% derate, wire, window write mux    timing
 placed cells               about 50,000, set by W                          cell count
 utilization                48% of the core at the trial placement         floorplan check
@@ -488,7 +523,8 @@ IR drop                    2% per rail, SRAMs at least 27 mW              sign-o
 =========================  =============================================  ==========================
 
 The root gate's enable is launched from flops one cycle earlier, and we
-budget 250 ps of clock insertion delay, both out of the 943 ps period.
+budget 250 ps of clock insertion delay, both out of the 943 ps period; the
+1.15 GHz grade budgets 280 ps within 870 ps (Speed grades).
 
 The IR limit of 2% is this block's own limit, since the block is the
 project's only level. It covers the static drop from the block's M9 supply
