@@ -452,6 +452,10 @@ test-handoff: test-handoff-lef test-handoff-arrivals test-handoff-sdc test-hando
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
+# The configuration, lock and design description of a grade alone: make design-check GRADE=g1150
+design-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out $(BUILD)/signoff/design
+
 early: $(FLOW_BUILD)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/7_place.def --out $(BUILD)/signoff/early
 
@@ -499,6 +503,7 @@ test-grade-period:
 ci: cases grade-files test-grade-period function place check-floorplan test-check-floorplan \
 	test-check-floorplan-spares test-pdn-stacks equivalence-placed early \
 	slvt-share rf-read-slack reset-x test-slvt-share test-rf-read-slack test-reset-x
+	$(MAKE) --no-print-directory design-check GRADE=g1150
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
@@ -506,7 +511,7 @@ clean:
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
 	test-check-floorplan-spares check-floorplan-ports test-check-floorplan-ports test-pdn-stacks equivalence-placed \
-	function early signoff cases grade-files test-grade-period ci clean
+	function design-check early signoff cases grade-files test-grade-period ci clean
 
 # OWN SIGN-OFF CHECKS
 # Targets that the sign-off command does not measure, each on one netlist at a time:

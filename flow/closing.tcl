@@ -192,18 +192,26 @@ proc route_violations {file} {
   return $count
 }
 
-# Nets that the router's report names in its violations
-proc violation_nets {file} {
+# Nets or cells that the router's report names in its violations
+proc violation_sources {file kind} {
   set block [ord::get_db_block]
   set stream [open $file r]
-  set nets {}
-  foreach {- name} [regexp -all -inline -line {^\s*srcs:.*?net:(\S+)} [read $stream]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
-    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  set found {}
+  foreach {- name} [regexp -all -inline -line "^\\s*srcs:.*?$kind:(\\S+)" [read $stream]] {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      set object [expr {$kind eq "net" ? [$block findNet $candidate] : [$block findInst $candidate]}]
+      if {$object ne "NULL"} {
+        dict set found [$object getName] $object
+        break
+      }
+    }
   }
   close $stream
-  return [dict values $nets]
+  return [dict values $found]
+}
+
+proc violation_nets {file} {
+  return [violation_sources $file net]
 }
 
 # SLACK

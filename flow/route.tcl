@@ -144,6 +144,46 @@ if {$violations > 0} {
   set violations [route_violations $route_drc_file]
   puts "router violations after [llength $nets] nets were routed again: $violations"
 }
+
+# A cell whose pin the router still cannot clear moves to the nearest free
+# place 3 um toward the core's centre, the other cells locked, and its nets
+# are routed again with the violating ones. Beside it the rows are full, so a
+# shorter move only puts it back.
+if {$violations > 0} {
+  set nets [violation_nets $route_drc_file]
+  set cells [violation_sources $route_drc_file inst]
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + ($x > $centre_x ? -1 : 1) * [dbu 3.0]}] $y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets $net }
+    }
+  }
+  legalize
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $route_drc_file -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer -droute_time_limit 1800
+  set violations [route_violations $route_drc_file]
+  puts "router violations after [llength $cells] cells moved and their nets were routed again: $violations"
+  foreach inst $cells {
+    puts [format "  moved %s to (%.3f %.3f)" [$inst getName] {*}[lmap v [$inst getLocation] {um $v}]]
+  }
+}
 set antennas [check_antennas -report_file $flow_dir/9_antenna.rpt]
 puts "antenna violations: $antennas"
 
