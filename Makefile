@@ -105,9 +105,9 @@ $(FLOW_BUILD)/global_place.png: $(FLOW_BUILD)/5_global_place.odb $(call stamp,pi
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/7_place.odb $(call stamp,picture)
 	$(call flow_picture,$<,$@)
 
-# The README's picture is the final layout's picture, scaled down.
+# The README's picture is the final layout's picture, scaled down, one for each grade.
 readme-picture: $(FLOW_BUILD)/final.png
-	convert $< -resize 640x -colors 64 doc/images/final.png
+	convert $< -resize 640x -colors 64 doc/images/final$(GRADE_SUFFIX).png
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -733,8 +733,7 @@ $(ECO_BUILD)/final.odb: export ECO_MAP = $(ECO)/map.tcl
 $(ECO_BUILD)/final.odb: export SDC := $(FUNC_SDC)
 $(ECO_BUILD)/final.odb: export SHIFT_SDC := $(SHIFT_SDC)
 $(ECO_BUILD)/final.odb: flow/eco_metal.tcl flow/eco_procs.tcl flow/merge_gds.py $(FLOW_CLOSING_COMMON) \
-		$(ECO)/map.tcl $(ECO_BUILD)/synth/$(TOP).v
-	test -f $(ECO_START)/11_final.odb
+		$(ECO)/map.tcl $(ECO_BUILD)/synth/$(TOP).v $(ECO_START)/11_final.odb
 	$(call pnr_eco,flow/eco_metal.tcl,$(ECO_BUILD),eco_metal)
 
 $(filter-out %.odb,$(ECO_LAYOUT)): $(ECO_BUILD)/final.odb

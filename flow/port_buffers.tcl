@@ -95,6 +95,16 @@ proc place_port_buffers {} {
   foreach port $ports {
     lassign $port - edge bterm iterm
     set inst [$iterm getInst]
+
+    # A buffer that placement repair sized up for the wire beyond it loads
+    # the pin with a large input, and the timing model's hold then differs
+    # from flat timing by over 3 ps. It is sized down to BUFx4 before it is
+    # fixed, and repair buffers the wire after it.
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master_name -> drive vt] && $drive > 4} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+      puts "port buffer of [$bterm getName]: $master_name sized down to BUFx4_ASAP7_75t_$vt"
+    }
     set width [[$inst getMaster] getWidth]
     set pin [$bterm getBBox]
     set px0 [$pin xMin]
