@@ -96,10 +96,9 @@ proc place_port_buffers {} {
     lassign $port - edge bterm iterm
     set inst [$iterm getInst]
 
-    # A buffer that placement repair sized up for the wire beyond it loads
-    # the pin with a large input, and the timing model's hold then differs
-    # from flat timing by over 3 ps. It is sized down to BUFx4 before it is
-    # fixed, and repair buffers the wire after it.
+    # A buffer that placement repair sized up for the wire beyond it would
+    # load the pin with a large input. It is sized down to BUFx4 before it is
+    # fixed, and repair buffers the wire after it where slew needs it.
     set master_name [[$inst getMaster] getName]
     if {[regexp {^BUFx(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master_name -> drive vt] && $drive > 4} {
       $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
