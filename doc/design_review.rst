@@ -412,3 +412,88 @@ The minor finding: the release aims (power, cells, IR 1.8%, the timing
 floors) are the release's, not limits of the specification, and the
 integration notes still gave some 1.1 figures. The documents of 1.3 name
 the aims as the release's, and the integration notes take 1.3's figures.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.15 GHz grade of the same block (870 ps) beside the
+1.06 GHz grade, which stays the default build and 1.3's layout. Its plan was
+read against the requirements, the earlier findings and the signed-off 1.3
+project before the work, and five serious faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The 870 ps period would reach the grade's constraints and no other
+       check: the read slack line and the hand-off views took the period
+       from the locked limits (943 ps), and the idle ratio, the reset
+       simulation and sign-off's bench from the design description
+       (0.943 ns). The grade's read line would read +88.6 ps where it has
+       about +15.6 ps.
+     - high
+     - The grade has its own design description (``clk`` at 0.870 ns,
+       which sign-off passes to the bench as ``period_ns``) and its own
+       constraints. Every own check, view and the ECO configuration takes
+       the period from the grade's files and prints it, and a grade whose
+       description and constraints disagree is refused.
+     - ``make test-grade-period``; the grade's read line, idle ratio,
+       reset simulation, clock report and hand-off constraints each print
+       870 ps, and its whole sign-off runs power on the 870 ps workload
+       (run record "Speed grade 1.15 GHz")
+   * - H2
+     - One set of integration notes would not fit two grades: the grade
+       builds a new tree, and at 1.15 GHz the register files draw about
+       58 mW, so a chip grid sized to 1.3's 95.6 mA per rail is short.
+     - high
+     - The integration notes give each grade's period, insertion and skew
+       at SS and FF, port slacks, power, current per M9 pair and IR margin,
+       and the chip sizes its grid for the grade that it places.
+     - ``make ir-pairs`` and ``make clock-report`` on the grade, with both
+       grades' tables in the integration notes
+   * - H3
+     - The need would be measured on a power-recovered layout: 1.3's slacks
+       are what recovery left, so its class table would steer the measures
+       by recovery, and a power ceiling scaled from 13.33 mW assumes
+       savings whose slack is gone.
+     - high
+     - The class table that decides the measures comes from a first grade
+       placement repaired on global routes at 870 ps with no recovery; 1.3
+       at 870 ps is only a quick look. The power ceiling is 16.0 mW, 1.2's
+       unrecovered 14.09 mW scaled by 943/870 with 5% for closure.
+     - ``make quick-look GRADE=g1150`` and ``make route-classes
+       GRADE=g1150``, both tables and power by group against 1.3 and 1.2
+       (run record "Speed grade 1.15 GHz")
+   * - H4
+     - The RTL fallback would spend latency that the chip depends on: a
+       retimed stage after the window adds a cycle to both grades, and the
+       interface promises exactly (R + 1) x 128 + 12 cycles.
+     - high
+     - No change of this release moves either grade's latency. An RTL
+       change must keep it, with a placement's timing report as its
+       reason, and both grades are then signed off again.
+     - the locked testbench's latency run (``test=reach``) in both grades'
+       whole sign-off, on their final netlists: 268, 396, 524 and 652
+       cycles for R = 1 to 4
+   * - H5
+     - ``m_axis_tready`` would miss at 870 ps (+49.1 ps at SS in 1.3 with
+       its 424 ps budget), and its endpoints are port registers and gate
+       pins where skew cannot help.
+     - high
+     - ``m_axis_tready`` is a class of its own from the first grade run.
+       Where the class table shows it short, its first buffer is resized
+       for 870 ps before it is fixed, with SLVT and sizing on its cone
+       first, and if that is not enough a latency-neutral RTL change,
+       never a looser budget. The grade is synthesized and repaired at
+       870 ps, and its cone then had +29.3 ps on global routes, so none of
+       these was needed.
+     - the port's slack at SS in both class tables and in the hand-off's
+       port table: -22.5 ps on 1.3 at 870 ps, +29.3 ps on the grade's
+       global routes, +27.7 ps at sign-off (run record "Speed grade
+       1.15 GHz")

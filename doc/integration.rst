@@ -3,21 +3,29 @@ Lionfish-CAC integration notes
 
 Lionfish-CAC is a flat ASAP7 block, 171.612 x 122.580 um, that corrects
 lateral chromatic aberration on a stream of RGB tiles at two pixels per
-1.06 GHz cycle. The SoC places three instances, one per camera pipe. Each
+cycle. It comes in two speed grades with the same pins, supply straps,
+outline and cycle latency, so the chip takes either with the same abstract:
+the default at 1.06 GHz (943 ps) and a 1.15 GHz grade (870 ps). The SoC places three instances, one per camera pipe. Each
 instance is the whole corrector: nine 128 x 64 register files as line
 buffers, a 10-column window register file, the coordinate generator, the R
 and B interpolators and the fringe suppressor. These notes give what the
 chip floorplan, clock tree, power grid and sign-off must know. The port
 behaviour is in the interface document, and the design in the specification.
 
-All figures below are from the layout of the release, timed and measured by
-the sign-off run named in the README, unless a line names another run.
+All figures below are from the layouts of the release, timed and measured
+by the sign-off runs named in the README, unless a line names another run.
+Where the grades differ, a table gives both. The chip sizes its clock tree,
+budgets and grid for the grade that it places.
 
 Views
 -----
 
 ``make handoff`` builds the views from the final database into
-``build/handoff``. The run record "Hand-off views of the block" gives how
+``build/handoff``, and ``make handoff GRADE=g1150`` those of the 1.15 GHz
+grade into ``build/g1150/handoff``, with the constraints and models at
+870 ps. The 1.15 GHz grade's timing model fails the model check on
+``cfg_load``'s hold at FF (2.99 ps pessimistic against 2 ps, run record
+"Speed grade 1.15 GHz"); flat timing of that port is the reference. The run record "Hand-off views of the block" gives how
 each view is made and checked.
 
 ==============================  =============================================
@@ -80,12 +88,14 @@ top        M9       ``VDD`` and ``VSS``, 12 vertical straps each,        2
 Clocks
 ------
 
-=============  ========  ==========================  ===========================
-clock          period    insertion delay, SS         insertion delay, FF
-=============  ========  ==========================  ===========================
-``clk``        943 ps    239.8 ps, skew 20.6 ps      156.5 ps, skew 18.9 ps
-``cfg_clk``    10 ns     160.2 ps, skew 5.6 ps       107.0 ps, skew 7.6 ps
-=============  ========  ==========================  ===========================
+=============  ========  ========  ==========================  ===========================
+clock          grade     period    insertion delay, SS         insertion delay, FF
+=============  ========  ========  ==========================  ===========================
+``clk``        1.06 GHz  943 ps    239.8 ps, skew 20.6 ps      156.5 ps, skew 18.9 ps
+``cfg_clk``    1.06 GHz  10 ns     160.2 ps, skew 5.6 ps       107.0 ps, skew 7.6 ps
+``clk``        1.15 GHz  870 ps    243.2 ps, skew 19.1 ps      158.7 ps, skew 18.0 ps
+``cfg_clk``    1.15 GHz  10 ns     163.0 ps, skew 6.2 ps       108.2 ps, skew 7.6 ps
+=============  ========  ========  ==========================  ===========================
 
 The insertion delay is the mean arrival at the block's registers from the
 clock pin, with the block's own tree, measured by ``make clock-report``.
@@ -138,21 +148,26 @@ group in flat timing of the final layout with the hand-off parasitics, setup
 at SS and hold at FF (``make handoff``, run record "Hand-off views of the
 block").
 
-=================================  ===========  ============  ===========
-ports                              budget       setup, SS     hold, FF
-=================================  ===========  ============  ===========
-``s_axis_tdata``, ``tuser``,       in 424 ps    +132.7 ps     +15.1 ps
+=================================  ===========  ===============  ===============
+ports                              budget       1.06 GHz         1.15 GHz
+                                                setup, hold      setup, hold
+=================================  ===========  ===============  ===============
+``s_axis_tdata``, ``tuser``,       in 424 ps    +132.7, +15.1    +31.3, +16.5
 ``tlast``, ``tvalid``
-``m_axis_tready``                  in 424 ps    +49.1 ps      +24.4 ps
-``m_axis_tdata``, ``tuser``,       out 377 ps   +274.0 ps     +48.3 ps
+``m_axis_tready``                  in 424 ps    +49.1, +24.4     +26.7, +35.8
+``m_axis_tdata``, ``tuser``,       out 377 ps   +274.0, +48.3    +189.4, +49.0
 ``tlast``, ``tvalid``,
 ``s_axis_tready``
-``cfg_sdi``, ``cfg_load``          in 5 ns      +4,337 ps     +32.0 ps
-``cfg_sdo``                        out 5 ns     +4,675 ps     +109.6 ps
-=================================  ===========  ============  ===========
+``cfg_sdi``, ``cfg_load``          in 5 ns      +4,337, +32.0    +4,176, +46.3
+``cfg_sdo``                        out 5 ns     +4,675, +109.6   +4,653, +121.0
+=================================  ===========  ===============  ===============
 
+Slacks are in ps, setup at SS and hold at FF. The budgets are the same in
+both grades, so at 870 ps each input has 446 ps and each output 493 ps
+inside the block.
 The budgets hold with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on
-each output. ``m_axis_tready`` is the tightest port, because it decides
+each output. ``m_axis_tready`` is the tightest port in both grades (with
+``s_axis_tvalid`` close behind it at 870 ps), because it decides
 the output FIFO's push and pop within the cycle, and so reaches the FIFO
 count, the credit to the sequencer and the entries' clock-gate enables. The
 scan ports are timed in shift mode with 5 ns budgets and met with more than
@@ -182,20 +197,21 @@ load.
 Power
 -----
 
-=====================================  ========  ===============================
-figure                                 power     source
-=====================================  ========  ===============================
-full load, standard cells              13.3 mW   sign-off power, TT
-full load, register files (estimate)   53.6 mW   sign-off power, TT
-full load, total (estimate)            66.9 mW   sign-off power, TT
-full load, standard cells              12.9 mW   idle-ratio check, TT
-idle, standard cells                   0.44 mW   idle-ratio check, TT (3.4%)
-=====================================  ========  ===============================
+=====================================  ========  ========  ===============================
+figure                                 1.06 GHz  1.15 GHz  source
+=====================================  ========  ========  ===============================
+full load, standard cells              13.3 mW   14.6 mW   sign-off power, TT
+full load, register files (estimate)   53.6 mW   58.1 mW   sign-off power, TT
+full load, total (estimate)            66.9 mW   72.7 mW   sign-off power, TT
+full load, standard cells              12.9 mW   14.2 mW   idle-ratio check, TT
+idle, standard cells                   0.44 mW   0.47 mW   idle-ratio check, TT (3.4%, 3.3%)
+=====================================  ========  ========  ===============================
 
 Full load is the sustained stretch of the workload run, two frames at two
 pixels per clock. Idle is the stream stalled with ``cfg_clk`` running.
 The register files' figure is the macro's Liberty power, about 6 mW each at
-full rate, and an estimate, since the macro has a typical view only. The
+1.06 GHz and 6.5 mW at 1.15 GHz, and an estimate, since the macro has a
+typical view only. The
 specification asks the analysis to hold at least 3 mW for each.
 
 IR drop
@@ -206,17 +222,23 @@ M9 supply pins to the cells at full load, with ideal supplies at the pins,
 as sign-off measures it. The chip's grid, bumps and package above the pins
 are not part of it and need a budget of their own, which the chip team sets.
 
-=====  ===============  ==================================================
-rail   worst drop       where
-=====  ===============  ==================================================
-VDD    9.4 mV (1.35%)   (169.02, 97.74) um, cells of the output FIFO at
-                        the east edge, 9 to 10 um east of the last VDD
-                        stack
-VSS    7.7 mV (1.10%)   (74.74, 71.28) um, a clock tree buffer between the
-                        pairs at 61.05 and 80.78 um, 7.4 um from a VSS
-                        stack
-=====  ===============  ==================================================
+=====  ========  ===============  ==================================================
+rail   grade     worst drop       where
+=====  ========  ===============  ==================================================
+VDD    1.06 GHz  9.4 mV (1.35%)   (169.02, 97.74) um, cells of the output FIFO at
+                                  the east edge, 9 to 10 um east of the last VDD
+                                  stack
+VSS    1.06 GHz  7.7 mV (1.10%)   (74.74, 71.28) um, a clock tree buffer between the
+                                  pairs at 61.05 and 80.78 um, 7.4 um from a VSS
+                                  stack
+VDD    1.15 GHz  8.5 mV (1.21%)   (11.61, 52.11) um, a clock tree leaf buffer in the
+                                  input strip, 4.4 um east of the pair at 7.18 um
+VSS    1.15 GHz  7.5 mV (1.07%)   (169.21, 90.72) um, an output port buffer at the
+                                  east edge
+=====  ========  ===============  ==================================================
 
+Both grades leave the chip the rest of the 2% (0.65% or more on each rail
+at 1.06 GHz, 0.79% or more at 1.15 GHz).
 The register files' clock cells stand under M9 pairs: the nine buffers
 that drive their clock pins within 2.4 um of a stack of each net, and the
 register files' clock gate and the root gate within 2.4 um. They drop
@@ -234,28 +256,33 @@ load to those nets, must stay inside that. The register files' own current
 flows through the pairs over the array columns and does not raise these
 drops.
 
-The block draws 95.63 mA from each rail at full load (estimate). The chip
-must deliver this current to the twelve M9 pins of each rail of every
-instance, as below, with its own drop on top of the block's.
+The block draws 95.63 mA from each rail at full load (estimate) at
+1.06 GHz and 103.9 mA at 1.15 GHz, 8.6% more. The chip must deliver the
+current of the grade that it places to the twelve M9 pins of each rail of
+every instance, as below (mA for each rail and grade), with its own drop on
+top of the block's.
 
-==============  ===========  ===========  =====================================
-M9 pair, x um   VDD, mA      VSS, mA      feeds
-==============  ===========  ===========  =====================================
-7.18            1.36         1.37         input strip
-18.44           25.61        25.64        register file column 1 and its rows
-26.87           0.61         0.63         column channel
-35.34           25.76        25.78        register file column 2 and its rows
-43.77           0.56         0.55         column channel
-52.24           25.74        25.71        register file column 3 and its rows
-61.05           1.91         2.14         register files' clock buffers,
-                                          window, west
-80.78           2.15         2.14         clock root, window
-100.52          2.18         2.25         window
-120.25          2.42         2.36         window, east
-139.98          2.88         3.11         interpolators
-159.72          4.46         3.94         fringe stage, output FIFO
-total           95.63        95.63
-==============  ===========  ===========  =====================================
+==============  =========  =========  =========  =========  ==============================
+M9 pair, x um   VDD 1.06   VSS 1.06   VDD 1.15   VSS 1.15   feeds
+==============  =========  =========  =========  =========  ==============================
+7.18            1.36       1.37       1.53       1.53       input strip
+18.44           25.61      25.64      27.95      27.99      register file column 1 and its
+                                                            rows
+26.87           0.61       0.63       0.67       0.68       column channel
+35.34           25.76      25.78      27.84      27.85      register file column 2 and its
+                                                            rows
+43.77           0.56       0.55       0.59       0.61       column channel
+52.24           25.74      25.71      27.74      27.73      register file column 3 and its
+                                                            rows
+61.05           1.91       2.14       1.96       2.19       register files' clock buffers,
+                                                            window, west
+80.78           2.15       2.14       2.38       2.46       clock root, window
+100.52          2.18       2.25       2.61       2.58       window
+120.25          2.42       2.36       2.47       2.44       window, east
+139.98          2.88       3.11       3.22       3.46       interpolators
+159.72          4.46       3.94       4.93       4.38       fringe stage, output FIFO
+total           95.63      95.63      103.89     103.90
+==============  =========  =========  =========  =========  ==============================
 
 Each pair is a VDD strap to the west and a VSS strap to the east, 1.6 um
 wide and 1.04 um apart, over the full height of the block, and the table
@@ -266,7 +293,8 @@ the register files' current, about four fifths of the total. Release 1.2
 moved the six eastern pairs: the first now stands at the start of the rows
 beside the array, and the others follow at 19.73 um (1.1: 67.15 to 160.73
 um at 18.72 um), and 1.3 keeps them. The figures are from the whole
-sign-off run of 1.3 (``make ir-pairs``, ``make ir-cells``).
+sign-off runs of 1.3 and of the 1.15 GHz grade (``make ir-pairs``, with
+``GRADE=g1150`` for the grade, and ``make ir-cells`` on 1.3).
 
 Spare cells
 -----------

@@ -12,7 +12,7 @@ Ports
 =====================  ===  =====  ===========  ====  ==========================================
 port                   dir  width  clock        edge  function
 =====================  ===  =====  ===========  ====  ==========================================
-``clk``                in   1      -            S     core clock, 943 ps
+``clk``                in   1      -            S     core clock, 943 ps (870 ps in the 1.15 GHz grade)
 ``rst_n``              in   1      async        S     core reset, active low, at least 4 cycles
 ``s_axis_tdata``       in   64     ``clk``      W     two input pixels
 ``s_axis_tuser``       in   2      ``clk``      W     bit 0 frame start, bit 1 tile start

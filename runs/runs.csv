@@ -45,3 +45,8 @@ trial_1_3_plain_repair,working,signoff,42.2,0,10.8,,,19784,,"trial: own recovery
 trial_1_3_no_repair,working,signoff,21.4,0,9.7,,,19784,,"trial: own recovery at 18 ps with no repair after: 13.18 mW, 626 hold cells; setup and hold floors missed (run record Layout of release 1.3)"
 trial_1_3_failing_paths,working,signoff,36.3,0,11.6,,,19784,,"trial: own recovery at 15 ps, repair of the failing paths only, hold stage at +12 ps: 13.26 mW, 927 hold cells; at 10 ps 13.24 mW, +33.0 and +11.7 ps, 936 hold cells (run record Layout of release 1.3)"
 layout_1_3,81fa312,signoff,37.8,0,11.9,,0,19784,49820,"make final and the whole sign-off with --record: SIGNOFF PASS 28; 13.33 mW of standard cells, 991 hold cells, IR 1.35% VDD and 1.10% VSS, insertion 239.8 ps (run record Layout of release 1.3)"
+quick_look_g1150,fcb5b43,signoff,-36.1,-7668.8,,,,19784,49820,"1.3's final netlist and sign-off SS parasitics timed at 870 ps under the grade's constraints: 380 failing endpoints (taps to interpolators 63, coordinate generator 186, others 129, m_axis_tready 2 at -22.5 ps); root gate enable bound 293.0 ps (run record Speed grade 1.15 GHz)"
+first_place_g1150,working,route,24.5,0,,49,,19784,,"the grade's first placement repaired on global routes at 870 ps before power recovery: no failing endpoint, one under +25 ps, m_axis_tready +29.3 ps; overflow in tracks before repair (run record Speed grade 1.15 GHz)"
+layout_g1150_first,working,signoff,28.8,0,11.3,,0,19784,50395,"first grade layout, whole sign-off with --record: SIGNOFF PASS 28; 15.17 mW of standard cells; hand-off model check failed on cfg_load hold by 3.30 ps; the ECO trial on it failed equiv (run record Speed grade 1.15 GHz)"
+layout_g1150,428cebd,signoff,28.1,0,11.7,,0,19784,50317,"make final GRADE=g1150 and the whole sign-off with --record: SIGNOFF PASS 28 at 870 ps; 14.63 mW of standard cells, 924 hold cells, IR 1.21% VDD and 1.07% VSS; own checks pass; hand-off model check fails on cfg_load hold by 2.99 ps (run record Speed grade 1.15 GHz)"
+eco_trial_g1150,428cebd,eco,23.7,0,9.7,,0,19784,,"metal-only ECO trial (frame parity on bit 60) on the grade's layout: 10 spares, 33 pins, 21 nets; whole ECO sign-off 28 passed, equiv failed with 10 undecided registers; rows not committed (run record Speed grade 1.15 GHz)"
