@@ -87,6 +87,109 @@ Weaknesses and misses
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
 
+Release 1.4
+-----------
+
+Release 1.4 is built from commit ``ab4b02e``. It adds a 1.15 GHz speed
+grade of the block (``clk`` at 870 ps), built with ``GRADE=g1150`` from the
+same RTL, scripts and floorplan, with the same signal and supply pins,
+outline, regions, M9 grid, spare-cell plan, scan plan, corners, uncertainty,
+derates, port budgets and latency in cycles. The 1.06 GHz grade stays the
+default build, and its final DEF, netlist and GDS are those of release 1.3
+byte for byte, so its base layers are unchanged.
+
+What changed
+~~~~~~~~~~~~
+
+- The 1.15 GHz grade has its own design description, functional
+  constraints (the default's with the core period at 870 ps) and sign-off
+  configuration ``lionfish_cac-g1150``, with the goals ``period_ns`` at
+  most 0.870 and ``macro_power_mw`` at least 29.3. A grade whose
+  description and constraints give ``clk`` different periods is refused.
+- Every own check and view that uses the period takes it from the grade's
+  files and prints it: the register file read line, the idle ratio, the
+  reset simulation, the clock report, the hand-off constraints and models
+  and the ECO configuration.
+- The grade's floorplan is planned on the default grade's unit areas and
+  its pins are copied from the default grade's placement, so the chip takes
+  either grade with the same abstract.
+- The specification budgets 280 ps of mean insertion at SS for the grade,
+  from 1.3's clock-gate enable paths timed at 870 ps.
+- The route stage moves a cell whose pin the router cannot clear and
+  routes its nets again, and the clock tree stage sizes an input's first
+  buffer down to BUFx4 before fixing it. Neither changes the default
+  grade.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit with an empty ``build/`` and
+an empty HOME (run record "Release 1.4 runs"):
+
+- ``make signoff`` rebuilt the 1.06 GHz grade from the RTL to GDS in 52
+  minutes and ended ``SIGNOFF PASS lionfish_cac: 28 passed``, with the
+  sign-off record matched and every own check passing on the same netlist.
+  Its final DEF, netlist and GDS equal release 1.3's byte for byte
+  (``1a8da50e``, ``8bc4fe0b``, ``2c8977ff``).
+- ``make signoff GRADE=g1150`` rebuilt the 1.15 GHz grade in 56 minutes and
+  ended ``SIGNOFF PASS lionfish_cac-g1150: 28 passed`` at 870 ps, with its
+  record matched, every goal met and every own check passing at 870 ps.
+  Its final DEF, netlist and GDS (``520b7194``, ``61b78e73``, ``386d0e65``)
+  equal the working build's.
+- ``signoff run signoff/lionfish_cac.toml --release`` ended ``SIGNOFF PASS
+  lionfish_cac: 28 passed`` in 27 minutes, and ``signoff run
+  signoff/lionfish_cac_g1150.toml --release`` ``SIGNOFF PASS
+  lionfish_cac-g1150: 28 passed`` in 22 minutes.
+- CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit
+  ``57878ee`` in 20 minutes. Commits after the release add run records and
+  documents and change neither the design nor the flow.
+
+==============================  ==========================  ==========  ==========
+figure                          specification or aim        1.3         1.15 GHz
+==============================  ==========================  ==========  ==========
+period                          943 ps at most              943 ps      870 ps
+setup, func, SS, 5% OCV         slack >= 0, +10 ps (aim)    +37.8 ps    +28.1 ps
+hold, func, FF                  slack >= 0, +10 ps (aim)    +11.9 ps    +11.7 ps
+register file read, SS          reported                    +88.6 ps    +54.3 ps
+placed cells                    53,000 at most (aim)        49,820      50,317
+spare cells                     1.5 to 2% of placed cells   1.86%       1.88%
+standard-cell power, full load  16.0 mW at most (aim)       13.33 mW    14.63 mW
+register files, full load       29.3 mW at least (goal)     53.6 mW     58.1 mW
+IR drop at full load, VDD       2%, 1.8% (aim)              1.35%       1.21%
+IR drop at full load, VSS       2%, 1.8% (aim)              1.10%       1.07%
+idle ratio                      15% at most                 3.4%        3.3%
+SLVT share                      25% at most                 8.2%        9.4%
+clk insertion, SS mean          250 or 280 ps budget        239.8 ps    243.2 ps
+port registers vs mean          30 ps                       9.1 ps      8.7 ps
+==============================  ==========================  ==========  ==========
+
+The aims are the release's, not the specification's. The 1.3 column is the
+default grade of this release too.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff GRADE=g1150`` writes the grade's views into
+``build/g1150/handoff`` at 870 ps. Its LEF check passes on 1.2's pair table,
+and its stand-alone constraints agree with sign-off's within 0.73 ps. Its
+timing model check fails on one port: ``cfg_load``'s hold at FF is 2.99 ps
+lower in the model than in flat timing, against the check's 2 ps (run
+record "Speed grade 1.15 GHz"). Every other port agrees within 0.45 ps. The
+default grade's views are those of 1.3.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The 1.15 GHz grade's hand-off model check fails on ``cfg_load``'s hold, on
+  the pessimistic side, with the cause not found, so ``make handoff
+  GRADE=g1150`` does not pass.
+- The metal-only ECO trial on the grade's layout ended ``SIGNOFF FAIL``: 28
+  checks passed and ``equiv`` left ten registers of the coordinate
+  generator's lane 3 undecided. ``rtl`` passed.
+- The grade's current is 103.9 mA per rail at full load (1.3: 95.63 mA);
+  a chip grid sized for 1.3 is short for it.
+- The weaknesses of 1.3 stand for both grades (below).
+
 Release 1.3
 -----------
 

@@ -50,3 +50,6 @@ first_place_g1150,working,route,24.5,0,,49,,19784,,"the grade's first placement 
 layout_g1150_first,working,signoff,28.8,0,11.3,,0,19784,50395,"first grade layout, whole sign-off with --record: SIGNOFF PASS 28; 15.17 mW of standard cells; hand-off model check failed on cfg_load hold by 3.30 ps; the ECO trial on it failed equiv (run record Speed grade 1.15 GHz)"
 layout_g1150,428cebd,signoff,28.1,0,11.7,,0,19784,50317,"make final GRADE=g1150 and the whole sign-off with --record: SIGNOFF PASS 28 at 870 ps; 14.63 mW of standard cells, 924 hold cells, IR 1.21% VDD and 1.07% VSS; own checks pass; hand-off model check fails on cfg_load hold by 2.99 ps (run record Speed grade 1.15 GHz)"
 eco_trial_g1150,428cebd,eco,23.7,0,9.7,,0,19784,,"metal-only ECO trial (frame parity on bit 60) on the grade's layout: 10 spares, 33 pins, 21 nets; whole ECO sign-off 28 passed, equiv failed with 10 undecided registers; rows not committed (run record Speed grade 1.15 GHz)"
+release_1_4,ab4b02e,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (52 min) and signoff --release (27 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.3's (run record Release 1.4 runs)"
+release_1_4_g1150,ab4b02e,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from the same clone: make signoff GRADE=g1150 (56 min) and signoff --release (22 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass at 870 ps; DEF, netlist and GDS equal the working build's (run record Release 1.4 runs)"
+drc_draws_g1150,ab4b02e,signoff,,,,,0,19784,50317,sign-off drc with seeds 1 to 4 and the default draw on the grade's GDS: 136 of 234 windows read; no rule beyond a stock block's (run record Speed grade 1.15 GHz)

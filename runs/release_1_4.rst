@@ -1,0 +1,131 @@
+Release 1.4 runs
+================
+
+Runs, in a fresh clone of commit ``ab4b02e`` with an empty ``build/``
+folder and an empty HOME, on this machine (15 cores, 47 GB):
+
+1. ``make signoff``: the 1.06 GHz grade from the RTL to GDS, the whole
+   sign-off into ``build/signoff/full``, then the own checks on the final
+   netlist with the parasitics that sign-off extracted. 52 minutes,
+   exit 0.
+2. ``make signoff GRADE=g1150``, started once the first run had passed its
+   placement (the grade's floorplan reads the default grade's placed DEF):
+   the 1.15 GHz grade the same way into ``build/g1150``. 56 minutes, exit 0.
+3. ``signoff run signoff/lionfish_cac.toml --release`` on the first build.
+   27 minutes 21 seconds, exit 0.
+4. ``signoff run signoff/lionfish_cac_g1150.toml --release`` on the second.
+   22 minutes 8 seconds, exit 0.
+
+The grade's DRC draws, CI and the working build's own checks ran on the
+machine at the same time, so the durations are long against a quiet
+machine.
+
+The final DEF, netlist and GDS of each grade, with those they are held to:
+
+=======  ==========  =======================  =======================
+grade    file        release build            held to
+=======  ==========  =======================  =======================
+1.06     final.def   ``1a8da50ebdb6f631...``  1.3, ``1a8da50e``
+1.06     final.v     ``8bc4fe0b9b86cda7...``  1.3, ``8bc4fe0b``
+1.06     final.gds   ``2c8977ffb65f0393...``  1.3, ``2c8977ff``
+1.15     final.def   ``520b7194b048ea89...``  working build, the same
+1.15     final.v     ``61b78e73f5e04807...``  working build, the same
+1.15     final.gds   ``386d0e655a882331...``  working build, the same
+=======  ==========  =======================  =======================
+
+The 1.06 GHz grade's layout is release 1.3's byte for byte, and the
+1.15 GHz grade's is the one on which the run record "Speed grade 1.15 GHz"
+took its figures and wrote the sign-off record.
+
+Sign-off
+--------
+
+``make signoff``::
+
+    PASS  slack        36 of 36 items passed, 421 s
+    PASS  power        4 of 4 items passed, 1282 s
+    PASS  drc          3 of 3 items passed, 1322 s
+    PASS  mutants      2 of 2 items passed, 1346 s
+    PASS  ir           2 of 2 items passed, 1473 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make signoff GRADE=g1150``::
+
+    PASS  slack        36 of 36 items passed, 600 s
+    PASS  power        4 of 4 items passed, 1255 s
+    PASS  drc          3 of 3 items passed, 1278 s
+    PASS  mutants      2 of 2 items passed, 1309 s
+    PASS  ir           2 of 2 items passed, 1413 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac-g1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``--release``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 492 s
+    PASS  gatesim      18 of 18 items passed, 1420 s
+    PASS  drc          3 of 3 items passed, 1480 s
+    PASS  mutants      2 of 2 items passed, 1567 s
+    PASS  ir           2 of 2 items passed, 1634 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        36 of 36 items passed, 637 s
+    PASS  drc          3 of 3 items passed, 1218 s
+    PASS  gatesim      18 of 18 items passed, 1225 s
+    PASS  ir           2 of 2 items passed, 1311 s
+    PASS  mutants      2 of 2 items passed, 1317 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac-g1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone that stands alone; in the
+working checkout it passed (2 of 2 items) at the start of the grade's
+whole ``--record`` run. ``signoff/pending`` is empty.
+
+Own checks
+----------
+
+1.06 GHz::
+
+    scan flush: PASS 8 chains, 8843 flops, lengths 1005 1006 1005 1006 1005 1006 1006 1804, 292 s (build/flow/final.v)
+    SLVT share: PASS 8.2% (4090 of 49820 standard cells, limit 25%) (build/flow/final.v)
+    idle ratio: PASS 3.4% (idle 0.4403 mW over workload 12.9471 mW, limit 15%, parasitics extracted, period 0.943 ns, 623 s) (build/flow/final.v)
+    rf_read slack: PASS 88.6 ps at SS, period 943.0 ps, uncertainty 28.0 ps, 5% OCV, parasitics extracted, propagated clock
+    worst port register 8.4 ps from the mean (limit 30 ps)
+    PASS ports: 77 inputs start on a FIXED buffer within 3 um, the farthest s_axis_tdata[23] at 2.22 um
+
+1.15 GHz::
+
+    scan flush: PASS 8 chains, 8843 flops, lengths 1005 1006 1005 1006 1005 1006 1006 1804, 125 s (build/g1150/flow/final.v)
+    SLVT share: PASS 9.4% (4738 of 50317 standard cells, limit 25%) (build/g1150/flow/final.v)
+    idle ratio: PASS 3.3% (idle 0.4729 mW over workload 14.2188 mW, limit 15%, parasitics extracted, period 0.87 ns, 752 s) (build/g1150/flow/final.v)
+    rf_read slack: PASS 54.3 ps at SS, period 870.0 ps, uncertainty 28.0 ps, 5% OCV, parasitics extracted, propagated clock
+    reset X: clk period 0.870 ns
+    clk period 870 ps from constraints/lionfish_cac_g1150_func.sdc
+    worst port register 7.9 ps from the mean (limit 30 ps)
+    PASS ports: 77 inputs start on a FIXED buffer within 3 um, the farthest s_axis_tdata[23] at 2.22 um
+
+In each grade the four-state reset check passed in both release orders on
+the RTL, the synthesized netlist and the final netlist (six runs), and the
+equivalence checker proved the final netlist equal to the RTL (``make
+equivalence-final``, ``Verdict: EQUIVALENT``). The figures equal those of
+the working builds.
+
+Not in these runs: ``make handoff`` (its model check fails on the 1.15 GHz
+grade, run record "Speed grade 1.15 GHz") and the ECO trial, which are not
+part of ``make signoff``. ``eco/`` holds no ECO, so neither grade's
+``make signoff`` built one.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``57878ee`` (the release commit and the
+grade's documents) with an empty HOME: ``make ci``, which now also
+regenerates the grade's constraints and compares them, shows the grade
+refusal and runs sign-off's lock and design checks on the grade's
+configuration, passed in 19 minutes 55 seconds, beside the two
+``--release`` runs and two DRC draws.
