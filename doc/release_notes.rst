@@ -141,7 +141,8 @@ an empty HOME (run record "Release 1.4 runs"):
   signoff/lionfish_cac_g1150.toml --release`` ``SIGNOFF PASS
   lionfish_cac-g1150: 28 passed`` in 22 minutes.
 - CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit
-  ``57878ee`` in 20 minutes. Commits after the release add run records and
+  ``57878ee`` in 20 minutes, beside the ``--release`` runs, and on
+  ``663cf3a`` in 9 minutes. Commits after the release add run records and
   documents and change neither the design nor the flow.
 
 ==============================  ==========================  ==========  ==========
@@ -175,7 +176,9 @@ and its stand-alone constraints agree with sign-off's within 0.73 ps. Its
 timing model check fails on one port: ``cfg_load``'s hold at FF is 2.99 ps
 lower in the model than in flat timing, against the check's 2 ps (run
 record "Speed grade 1.15 GHz"). Every other port agrees within 0.45 ps. The
-default grade's views are those of 1.3.
+default grade's views are those of 1.3, and ``make handoff`` and ``make
+test-handoff`` pass on it with this release's scripts (models within
+0.85 ps, constraints within 0.50 ps, run record "Release 1.4 runs").
 
 Weaknesses and misses
 ~~~~~~~~~~~~~~~~~~~~~

@@ -117,7 +117,13 @@ the working builds.
 
 Not in these runs: ``make handoff`` (its model check fails on the 1.15 GHz
 grade, run record "Speed grade 1.15 GHz") and the ECO trial, which are not
-part of ``make signoff``. ``eco/`` holds no ECO, so neither grade's
+part of ``make signoff``. In the working checkout, on the default grade's
+layout rebuilt with the release's scripts (the same DEF, netlist and GDS),
+``make handoff`` and ``make test-handoff`` passed::
+
+    handoff constraints func: PASS 284 port checks within 2 ps (largest 0.50 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
+    handoff constraints shift: PASS 300 port checks within 2 ps (largest 0.50 ps), 0 bounded ones timed in both, 20 untimed in both, of 320
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.85 ps), 18 bounded ones timed in both, 36 untimed in both, of 320 ``eco/`` holds no ECO, so neither grade's
 ``make signoff`` built one.
 
 CI
@@ -128,4 +134,5 @@ grade's documents) with an empty HOME: ``make ci``, which now also
 regenerates the grade's constraints and compares them, shows the grade
 refusal and runs sign-off's lock and design checks on the grade's
 configuration, passed in 19 minutes 55 seconds, beside the two
-``--release`` runs and two DRC draws.
+``--release`` runs and two DRC draws. On ``663cf3a`` (the release documents)
+it passed again in 9 minutes 2 seconds on a quiet machine.
