@@ -117,14 +117,14 @@ the working builds.
 
 Not in these runs: ``make handoff`` (its model check fails on the 1.15 GHz
 grade, run record "Speed grade 1.15 GHz") and the ECO trial, which are not
-part of ``make signoff``. In the working checkout, on the default grade's
+part of ``make signoff``. ``eco/`` holds no ECO, so neither grade's ``make
+signoff`` built one. In the working checkout, on the default grade's
 layout rebuilt with the release's scripts (the same DEF, netlist and GDS),
 ``make handoff`` and ``make test-handoff`` passed::
 
     handoff constraints func: PASS 284 port checks within 2 ps (largest 0.50 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
     handoff constraints shift: PASS 300 port checks within 2 ps (largest 0.50 ps), 0 bounded ones timed in both, 20 untimed in both, of 320
-    handoff model func: PASS 266 port checks within 2 ps (largest 0.85 ps), 18 bounded ones timed in both, 36 untimed in both, of 320 ``eco/`` holds no ECO, so neither grade's
-``make signoff`` built one.
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.85 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
 
 CI
 --
