@@ -238,6 +238,15 @@ NOR2, and then through 30 ps of a slew buffer to ``u_cfg_ring.ring[622]``.
 1.3's path has the same shape (77 ps of slew) and agreed within 0.15 ps.
 The cause is not found, and ``make handoff GRADE=g1150`` fails.
 
+What was read so far: in the model check the port's hold constraint is
+-14.57 ps at 4.74 ps of data slew and 10.96 ps of clock slew, which is the
+model's own table interpolated there, so the model is consistent with
+itself. Flat timing's clock path, hold time and data path give -17.57 ps for
+the same constraint. The model writer thus characterizes this path 3.0 ps
+differently from flat timing. The path's wire from the pin's buffer carries
+29.3 ps of wire delay (1.3's similar path 18.7 ps), which makes the wire's
+delay model the first suspect; it was not tried.
+
 =================================  ===========  ============  ===========
 ports (grade, flat timing)         budget       setup, SS     hold, FF
 =================================  ===========  ============  ===========
