@@ -109,7 +109,9 @@ test-equivalence-final:
 # A hand-off script runs on 4 threads with its log beside the views, and takes the settings
 # it needs from the environment: $(call pnr_handoff,flow/handoff_model.tcl,DIR,LOG,MODE=func CORNER=ss)
 HANDOFF_THREADS := 4
-pnr_handoff = mkdir -p $(2) && $(4) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(2) \
+# The timing models are written with the timer set as flat timing is (hooks/handoff_model_timer.tcl).
+HANDOFF_MODEL_HOOK := tools/hooks/handoff_model_timer.tcl
+pnr_handoff = mkdir -p $(2) && $(4) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(2) MODEL_TIMER_SETTINGS=$(HANDOFF_MODEL_HOOK) \
 	$(PNR) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
 
 # METAL-ONLY ECO
