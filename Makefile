@@ -318,7 +318,8 @@ $(HANDOFF_MODEL_SDC) &: flow/handoff_sdc.py $(HANDOFF_LIMITS) $(DESIGN) $(HANDOF
 # One session for each mode and corner: make build/handoff/lionfish_cac_func_ff.lib
 handoff_mode = $(word 1,$(subst _, ,$(1)))
 handoff_corner = $(word 2,$(subst _, ,$(1)))
-$(HANDOFF)/$(TOP)_%.lib: flow/handoff_model.tcl $(FLOW_CLOSING_COMMON) $(HANDOFF_MODEL_SDC) $(HANDOFF_LAYOUT)
+$(HANDOFF)/$(TOP)_%.lib: flow/handoff_model.tcl $(HANDOFF_MODEL_HOOK) $(FLOW_CLOSING_COMMON) $(HANDOFF_MODEL_SDC) \
+		$(HANDOFF_LAYOUT)
 	$(call pnr_handoff,flow/handoff_model.tcl,$(HANDOFF),model_$*,\
 		FLOW_DIR=$(FLOW_BUILD) MODE=$(call handoff_mode,$*) CORNER=$(call handoff_corner,$*))
 

@@ -30,6 +30,14 @@ puts [format "clk period %.0f ps from %s" [get_property [get_clocks clk] period]
 # are read again.
 read_spef $spef_file
 set sta_recovery_removal_checks_enabled 1
+# The timer settings that make the model's delays those of flat timing come
+# from the file that MODEL_TIMER_SETTINGS names; without it no model is written.
+set timer_settings [env_or MODEL_TIMER_SETTINGS ""]
+if {$timer_settings eq "" || ![file isfile $timer_settings]} {
+  puts "Error: MODEL_TIMER_SETTINGS names no file ('$timer_settings')"
+  exit 1
+}
+source $timer_settings
 
 # MODEL
 report_worst_slack -max
