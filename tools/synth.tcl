@@ -4,14 +4,21 @@ set parameters {}
 set out $root/build/synth
 set rtl [glob $root/rtl/*.v]
 set sdc $root/constraints/lionfish_cac_func.sdc
+set like {}
 
-# Sizing runs and trials pass -window_cols, -out, -rtl or -sdc.
+# Sizing runs and trials pass -window_cols, -out, -rtl or -sdc. A metal-only ECO passes -like with
+# the choices that the start's synthesis reported, so that the patched RTL is built as the start
+# was wherever it is the same.
 foreach {option value} $argv {
     switch -- $option {
         -window_cols { set parameters [list -parameter WINDOW_COLS=$value] }
         -out { set out [file normalize $value] }
         -rtl { set rtl [glob [file normalize $value]/*.v] }
         -sdc { set sdc [file normalize $value] }
+        -like {
+            set like [file normalize $value]
+            if {![file isfile $like]} { error "synth.tcl: no choices file $like" }
+        }
         default { error "synth.tcl: unknown option $option" }
     }
 }
@@ -58,7 +65,11 @@ set_dont_touch $clock_gates
 # SYNTHESIS
 # Paths are built 5% longer than the constraints derate them, as room for what placement loses.
 set_layout_estimate -figures {derate 0.05}
-synthesize -effort high -stages $out/stages
+if {$like eq ""} {
+    synthesize -effort high -stages $out/stages
+} else {
+    synthesize -effort high -stages $out/stages -like $like
+}
 
 # REPORTS
 report_results > $out/results.txt
@@ -69,6 +80,8 @@ report_checks -path_count 20 > $out/paths.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_check_types > $out/electrical.txt
 write_register_record $out/registers.tsv
+# How operators were built and registers' polarities, for an ECO's synthesis -like this one
+report_choices > $out/choices.txt
 
 # NETLIST
 write_netlist $out/$top.v

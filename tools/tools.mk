@@ -10,6 +10,8 @@ RTL := $(wildcard rtl/*.v)
 MACRO_MODELS := $(wildcard rtl/macro/*.v)
 SHIFT_SDC := constraints/lionfish_cac_shift.sdc
 SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+# How synthesis built the operators, which a metal-only ECO's synthesis follows
+SYNTH_CHOICES := $(BUILD)/synth/choices.txt
 
 # Slow-corner cells in both thresholds, with the register file last
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -23,6 +25,9 @@ STAMP_synth := tools/synth.tcl $(RTL) $(FUNC_SDC)
 $(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -out $(@D) 2>&1 | tee $(@D)/synth.log
+
+$(SYNTH_CHOICES): $(SYNTH_NETLIST)
+	test -f $@
 
 # Window sizes for the trial placements: make size-14
 size-%: tools/synth.tcl $(RTL) $(FUNC_SDC)
@@ -115,8 +120,11 @@ pnr_handoff = mkdir -p $(2) && $(4) THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(2) 
 	$(PNR) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
 
 # METAL-ONLY ECO
-# The patched RTL in a folder of its own: $(call eco_synth,RTL_DIR,OUT_DIR)
-eco_synth = mkdir -p $(2) && $(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -rtl $(1) -out $(2) 2>&1 | tee $(2)/synth.log
+# The patched RTL in a folder of its own, built by the choices of the start's synthesis, so that
+# its operators take the start's forms and the equivalence check can pair the two:
+# $(call eco_synth,RTL_DIR,OUT_DIR)
+eco_synth = mkdir -p $(2) && $(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -rtl $(1) -like $(SYNTH_CHOICES) -out $(2) \
+	2>&1 | tee $(2)/synth.log
 
 # The ECO stage on 8 threads with its log in the ECO's folder: $(call pnr_eco,SCRIPT,DIR,LOG)
 pnr_eco = mkdir -p $(2) && $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(2)/$(3).log $(1)
