@@ -724,7 +724,7 @@ $(ECO_SOURCE)/patched.txt: $(ECO_PATCHES) $(RTL) $(MACRO_MODELS) $(wildcard tb/*
 $(ECO_BUILD)/design.json: $(DESIGN) $(ECO_SOURCE)/patched.txt
 	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' $< > $@
 
-$(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCE)/patched.txt tools/synth.tcl $(FUNC_SDC)
+$(ECO_BUILD)/synth/$(TOP).v: $(ECO_SOURCE)/patched.txt tools/synth.tcl $(FUNC_SDC) $(SYNTH_CHOICES)
 	$(call eco_synth,$(ECO_SOURCE)/rtl,$(@D))
 
 # The start is read from $(ECO_START) and never written.
