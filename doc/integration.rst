@@ -23,10 +23,12 @@ Views
 ``make handoff`` builds the views from the final database into
 ``build/handoff``, and ``make handoff GRADE=g1150`` those of the 1.15 GHz
 grade into ``build/g1150/handoff``, with the constraints and models at
-870 ps. The 1.15 GHz grade's timing model fails the model check on
-``cfg_load``'s hold at FF (2.99 ps pessimistic against 2 ps, run record
-"Speed grade 1.15 GHz"); flat timing of that port is the reference. The run record "Hand-off views of the block" gives how
-each view is made and checked.
+870 ps. Each grade's timing models agree with flat timing of its layout
+within 0.46 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz). They
+are written, like sign-off's timing, without the router timer's speed-up of
+gates whose inputs switch together, which lowered some early delays by up
+to 3.6 ps (run record "Speed grade 1.15 GHz"). The run record "Hand-off
+views of the block" gives how each view is made and checked.
 
 ==============================  =============================================
 view                            file

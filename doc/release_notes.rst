@@ -90,7 +90,9 @@ Weaknesses and misses
 Release 1.4
 -----------
 
-Release 1.4 is built from commit ``ab4b02e``. It adds a 1.15 GHz speed
+Release 1.4 is built from commit ``274f89f``. A first cut at ``ab4b02e``
+left the grade's hand-off model check and its ECO trial's equivalence open;
+``274f89f`` closes both and changes neither grade's layout. It adds a 1.15 GHz speed
 grade of the block (``clk`` at 870 ps), built with ``GRADE=g1150`` from the
 same RTL, scripts and floorplan, with the same signal and supply pins,
 outline, regions, M9 grid, spare-cell plan, scan plan, corners, uncertainty,
@@ -119,6 +121,15 @@ What changed
   routes its nets again, and the clock tree stage sizes an input's first
   buffer down to BUFx4 before fixing it. Neither changes the default
   grade.
+- The hand-off timing models are written without the router timer's
+  speed-up of gates whose inputs switch together, which sign-off's timing
+  does not model; with it, the 1.15 GHz model read ``cfg_load``'s hold
+  2.99 ps under flat timing. Both grades' models now agree with flat timing
+  within 0.46 ps.
+- Synthesis reports how it built each operator, and a metal-only ECO's
+  synthesis builds the patched RTL's operators as the start's synthesis
+  did, so that sign-off's ``equiv`` can pair the ECO's netlist with it.
+  The synthesized netlists are unchanged.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -126,23 +137,25 @@ What is signed off
 From a clean checkout of the release commit with an empty ``build/`` and
 an empty HOME (run record "Release 1.4 runs"):
 
-- ``make signoff`` rebuilt the 1.06 GHz grade from the RTL to GDS in 52
+- ``make signoff`` rebuilt the 1.06 GHz grade from the RTL to GDS in 53
   minutes and ended ``SIGNOFF PASS lionfish_cac: 28 passed``, with the
   sign-off record matched and every own check passing on the same netlist.
   Its final DEF, netlist and GDS equal release 1.3's byte for byte
   (``1a8da50e``, ``8bc4fe0b``, ``2c8977ff``).
-- ``make signoff GRADE=g1150`` rebuilt the 1.15 GHz grade in 56 minutes and
+- ``make signoff GRADE=g1150`` rebuilt the 1.15 GHz grade in 64 minutes and
   ended ``SIGNOFF PASS lionfish_cac-g1150: 28 passed`` at 870 ps, with its
   record matched, every goal met and every own check passing at 870 ps.
   Its final DEF, netlist and GDS (``520b7194``, ``61b78e73``, ``386d0e65``)
-  equal the working build's.
+  equal the first cut's.
 - ``signoff run signoff/lionfish_cac.toml --release`` ended ``SIGNOFF PASS
-  lionfish_cac: 28 passed`` in 27 minutes, and ``signoff run
+  lionfish_cac: 28 passed`` in 23 minutes, and ``signoff run
   signoff/lionfish_cac_g1150.toml --release`` ``SIGNOFF PASS
-  lionfish_cac-g1150: 28 passed`` in 22 minutes.
-- CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit
-  ``57878ee`` in 20 minutes, beside the ``--release`` runs, and on
-  ``663cf3a`` in 9 minutes. Commits after the release add run records and
+  lionfish_cac-g1150: 28 passed`` in 17 minutes.
+- ``make handoff`` and ``make test-handoff`` pass on both grades, and the
+  ECO trial on the 1.15 GHz grade's layout ends ``SIGNOFF PASS
+  lionfish_cac-eco-g1150: 29 passed``.
+- CI (``.ci/run`` on a clean clone with an empty HOME) passed on the first
+  cut's commits ``57878ee`` and ``663cf3a``. Commits after the release add run records and
   documents and change neither the design nor the flow.
 
 ==============================  ==========================  ==========  ==========
@@ -172,23 +185,25 @@ Hand-off views
 
 ``make handoff GRADE=g1150`` writes the grade's views into
 ``build/g1150/handoff`` at 870 ps. Its LEF check passes on 1.2's pair table,
-and its stand-alone constraints agree with sign-off's within 0.73 ps. Its
-timing model check fails on one port: ``cfg_load``'s hold at FF is 2.99 ps
-lower in the model than in flat timing, against the check's 2 ps (run
-record "Speed grade 1.15 GHz"). Every other port agrees within 0.45 ps. The
-default grade's views are those of 1.3, and ``make handoff`` and ``make
-test-handoff`` pass on it with this release's scripts (models within
-0.85 ps, constraints within 0.50 ps, run record "Release 1.4 runs").
+its stand-alone constraints agree with sign-off's within 0.73 ps, and its
+timing models agree with flat timing within 0.41 ps. At the first cut the
+model check failed on ``cfg_load``'s hold at FF by 2.99 ps against the
+check's 2 ps: the model writer, the router's timer, sped up an OAI22 whose
+inputs can switch together, which flat timing does not (run record "Speed
+grade 1.15 GHz"). The default grade's views are those of 1.3's layout, and
+``make handoff`` and ``make test-handoff`` pass on it with this release's
+scripts (models within 0.46 ps, constraints within 0.50 ps, run record
+"Release 1.4 runs").
 
 Weaknesses and misses
 ~~~~~~~~~~~~~~~~~~~~~
 
-- The 1.15 GHz grade's hand-off model check fails on ``cfg_load``'s hold, on
-  the pessimistic side, with the cause not found, so ``make handoff
-  GRADE=g1150`` does not pass.
-- The metal-only ECO trial on the grade's layout ended ``SIGNOFF FAIL``: 28
-  checks passed and ``equiv`` left ten registers of the coordinate
-  generator's lane 3 undecided. ``rtl`` passed.
+- The hand-off models leave out the router timer's speed-up of gates whose
+  inputs switch together, as sign-off does; the block's repair keeps it.
+  No run here judges whether silicon shows it.
+- An ECO's ``equiv`` closes because its synthesis follows the start's
+  operator choices; a change inside an operator would meet the first cut's
+  undecided registers again in that operator.
 - The grade's current is 103.9 mA per rail at full load (1.3: 95.63 mA);
   a chip grid sized for 1.3 is short for it.
 - The weaknesses of 1.3 stand for both grades (below).

@@ -12,7 +12,11 @@ GRADE=g1150`` with ``CHECK_SPEF_SS`` and ``CHECK_SPEF_TT``), ``make
 ir-pairs``, ``make handoff test-handoff`` and ``make eco-metal`` with the
 grade, ``runs/power_split.py`` on the power table and
 ``runs/hold_groups.py`` on the stage netlists. The 1.3 column is the
-release build of ``fcb5b43`` (run record "Layout of release 1.3").
+release build of ``fcb5b43`` (run record "Layout of release 1.3"). On
+``274f89f`` the grade was built again (``make final GRADE=g1150``, the same
+DEF, netlist and GDS), and ``make handoff test-handoff`` and the ECO trial
+with its whole sign-off ran again (sections Hand-off and Metal-only ECO
+trial).
 
 The grade is the same RTL synthesized, placed and repaired against its own
 constraints, which are the default grade's with ``clk`` at 870 ps. Its
@@ -31,12 +35,13 @@ against the default's 42,885, and the spare-cell plan gives it 59 clusters
     power split: PASS
     check: groups 14.6304 mW, standard cells 14.6304 mW (72.7230 less 58.0926 of macros), difference -0.0000 mW
     handoff constraints func: PASS 284 port checks within 2 ps (largest 0.73 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
-    handoff model func: FAIL 1 differences beyond 2 ps or missing
-      cfg_load hold slack 103.05 ps model, 106.04 ps flat
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.41 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
 
 The grade signs off at 870 ps with every goal met (``period_ns`` 0.87 at
-most 0.870, ``macro_power_mw`` 58.09 at least 29.3). Its hand-off model
-check fails on one port, by 0.99 ps beyond the check's 2 ps (below).
+most 0.870, ``macro_power_mw`` 58.09 at least 29.3). At the first release
+commit its hand-off model check failed on one port, by 0.99 ps beyond the
+check's 2 ps; the cause was found and the check passes on ``274f89f``
+(below).
 
 Quick look: 1.3 at 870 ps
 -------------------------
@@ -227,25 +232,64 @@ Hand-off
 ``make handoff GRADE=g1150`` builds the views at 870 ps (``handoff SDC: clk
 period 870 ps in func from design_g1150.json``), and the LEF check passes
 on 1.2's pair table. The stand-alone constraints agree with sign-off's
-within 0.73 ps on every port in both modes. The timing model check fails on
-one port: ``cfg_load``'s hold at FF is 103.05 ps in the model and
-106.04 ps flat, 2.99 ps apart against the check's 2 ps. The model is the
-pessimistic side. Every other port agrees within 0.45 ps. The difference
-was 3.30 ps on the first grade layout, whose ``cfg_load`` buffer was a
-BUFx12f, so the first buffer's size is not its cause. Its path runs from
-the pin's buffer over 74 um of wire (100 ps of slew at its end) to a
-NOR2, and then through 30 ps of a slew buffer to ``u_cfg_ring.ring[622]``.
-1.3's path has the same shape (77 ps of slew) and agreed within 0.15 ps.
-The cause is not found, and ``make handoff GRADE=g1150`` fails.
+within 0.73 ps on every port in both modes.
 
-What was read so far: in the model check the port's hold constraint is
--14.57 ps at 4.74 ps of data slew and 10.96 ps of clock slew, which is the
-model's own table interpolated there, so the model is consistent with
-itself. Flat timing's clock path, hold time and data path give -17.57 ps for
-the same constraint. The model writer thus characterizes this path 3.0 ps
-differently from flat timing. The path's wire from the pin's buffer carries
-29.3 ps of wire delay (1.3's similar path 18.7 ps), which makes the wire's
-delay model the first suspect; it was not tried.
+At the release commit ``ab4b02e`` the timing model check failed on one
+port: ``cfg_load``'s hold at FF was 103.05 ps in the model and 106.04 ps
+flat, 2.99 ps apart against the check's 2 ps, on the pessimistic side;
+every other port agreed within 0.45 ps. The difference was 3.30 ps on the
+first grade layout, whose ``cfg_load`` buffer was a BUFx12f, so the first
+buffer's size was not its cause. The path runs from the pin's buffer over
+74 um of wire to a NOR2, an inverter, a slew buffer and the OAI22xp5
+``_61783_`` to ``u_cfg_ring.ring[622]``. In the model check the port's hold
+constraint was -14.57 ps at 4.74 ps of data slew and 10.96 ps of clock
+slew, the model's own table interpolated there, and flat timing's clock
+path, hold time and data path gave -17.57 ps.
+
+Cause. The model writer is the router's timer. Two diagnostic sessions on
+the grade's final layout (DEF ``520b7194``), one in the router's timer and
+one in OpenSTA, read the same database or netlist, the min SPEF and the
+model's constraints, set the model check's slews on ``cfg_load`` (4.74 ps)
+and ``cfg_clk`` (10.96 ps), and reported the worst hold path from
+``cfg_load``. Both found the same path, clock path and slews; every stage
+agreed within 0.05 ps but one (ps)::
+
+    _61783_/Y (OAI22xp5_ASAP7_75t_R), A1 rise to Y fall
+      router's timer   10.066    path slack 106.763
+      OpenSTA          13.030    path slack 109.660
+
+The router's timer held an early delay of 10.60 ps for that arc in its
+timing graph (``report_edges``; 13.72 ps in OpenSTA, which with the 0.95
+early derate gives the path's 13.03), while its own ``report_dcalc`` gave
+13.72 ps at the same slew and load. Each of the four A1 to Y arcs was
+3.12 ps lower on the rising input and 3.64 ps on the falling one, on the
+early side only; the late delays were equal. The same held on other gates
+of several inputs, for example an AO33x2 whose early delays were 3.6 ps
+lower and late ones 0.26 ps higher. The router's timer lowers a gate's
+early delay where several of its inputs can switch together (joint input
+switching, on by default); OpenSTA, which times the block flat in
+sign-off, in these checks and at the chip, does not model it. With it off
+in the same session the arc read 13.72 ps and the path slack 109.73 ps.
+OpenSTA's own model writer was tried on the same layout as a stand-in: it
+writes scalar constraints and read every input's hold 11 to 14 ps above
+flat timing, so the models stay with the router's timer.
+
+Fix. The model script now writes the models with joint input switching off
+(the timer setting is in the tools folder and the script refuses to write a
+model without it; commits ``ec497b3`` and ``25f2d71``). ``make handoff
+GRADE=g1150`` then passes::
+
+    handoff LEF: PASS 162 signal pins for 162 ports on their planned edges and layers, VDD and VSS on M9 at the 12 listed pairs, obstructions on M1 to M9 (build/g1150/handoff/lionfish_cac.lef)
+    handoff constraints func: PASS 284 port checks within 2 ps (largest 0.73 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
+    handoff constraints shift: PASS 300 port checks within 2 ps (largest 0.73 ps), 0 bounded ones timed in both, 20 untimed in both, of 320
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.41 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
+
+``cfg_load``'s hold at FF is now 106.0 ps in the model and flat (-0.03 ps).
+On the default grade ``make handoff`` passes too, with every model within
+0.46 ps of flat timing (0.85 ps with the setting on). The setting changes
+only the views: the block's own repair and the flow's reports keep it, so
+they read early delays on such gates up to about 3.6 ps lower than
+sign-off does, which leaves hold margin, not less.
 
 =================================  ===========  ============  ===========
 ports (grade, flat timing)         budget       setup, SS     hold, FF
@@ -270,26 +314,50 @@ Metal-only ECO trial
 change (frame parity on bit 60) onto a copy of the grade's final database:
 10 spares, 33 pins rewired, 21 nets routed again, setup +23.7 ps and hold
 +9.7 ps in the stage (``eco: setup 23.7 ps, hold 9.7 ps, 0 slew or
-capacitance violations, 0 endpoints of the change miss``). The grade's ECO
-whole sign-off (``lionfish_cac-eco-g1150``, with ``--record``) ended::
+capacitance violations, 0 endpoints of the change miss``).
+
+First cut (release commit ``ab4b02e``). The grade's ECO whole sign-off
+(``lionfish_cac-eco-g1150``, with ``--record``) ended::
 
     SIGNOFF FAIL lionfish_cac-eco-g1150 (not signed off): 28 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults, record
     ERROR equiv        5 of 6 items passed, 1181 s
             error registers: 10 of 8846 registers' next states are undecided: u_coord_gen.g_lane[3].st6_ddx[0], ...
 
-``rtl`` (the final netlist against the patched RTL, by proof and over
-random cycles), ``frozen``, ``slack`` and the goals passed. The ``equiv``
-proof compares the ECO's netlist, which is the grade's layout netlist with
-the change's cones, against the ECO's own synthesis of the patched RTL at
-870 ps, and that synthesis maps the design afresh: of the 43,482 instance
-names that the two netlists share, 16,626 keep their cell. The proof of
-lane 3's displacement registers did not close. A run of ``equiv`` alone
-with four times the time-outs (``patience = 4``, on the first grade
-layout's ECO) left 8 registers undecided after the solver's own limit, so
-more time does not close it, and the setting was not kept. The record rows
-of the failed run were not committed. The scan flush on the ECO's netlist:
-``scan flush: PASS 8 chains, 8844 flops`` (the spare flop spliced into a
-``clk`` chain is flushed too). The trial stays out of ``eco/``.
+``rtl``, ``frozen``, ``slack`` and the goals passed. ``equiv`` compares the
+ECO's netlist, which is the grade's layout netlist with the change's
+cones, against the ECO's own synthesis of the patched RTL at 870 ps, and
+that synthesis had built the design afresh: of the 43,482 instance names
+that the two netlists share, 16,626 kept their cell. The proof of lane 3's
+displacement registers did not close; a run of ``equiv`` alone with four
+times the time-outs (``patience = 4``) left 8 registers undecided at the
+solver's own limit. The record rows of that run were not committed.
+
+Second run. Synthesis now reports how it built each operator
+(``choices.txt``, which leaves the netlist byte for byte as it was: the
+grade's synthesized netlist and final layout came out with the same
+hashes), and an ECO's synthesis of the patched RTL follows the start's
+choices (commits ``61080e1`` and ``274f89f``). On the trial all 122
+operators took the start's forms. The ECO's layout is unchanged (the same
+final DEF as the first cut's ECO). The whole ECO sign-off with ``--record``
+(37 minutes, beside the release builds)::
+
+    PASS  equiv        6 of 6 items passed, 536 s
+    PASS  rtl          7 of 7 items passed, 1885 s
+    PASS  frozen       3 of 3 items passed, 694 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS lionfish_cac-eco-g1150: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +23.4 ps and hold +10.8 ps, 72.725 mW, cell area
+6,940 um2; the rows are committed in ``runs/signoff.csv`` under
+``lionfish_cac-eco-g1150``. ``rtl`` rests 398 of its 27,918 compare points
+on 20,000 random cycles (interpolator stage-5 registers), as 402 did in
+the ECO trial of run record "Metal-only ECO trial: frame parity on bit
+60". The scan flush on the ECO's netlist::
+
+    scan flush: PASS 8 chains, 8844 flops, lengths 1005 1006 1005 1006 1005 1006 1007 1804, 141 s (build/g1150/eco/eco_trial/final.v)
+
+The spare flop that the change takes is spliced into a ``clk`` chain and
+flushed too. The trial stays out of ``eco/``.
 
 DRC
 ---
@@ -340,12 +408,17 @@ file array and the input strip (1.3: 65 of 96).
 Weak points
 -----------
 
-- The hand-off model check fails on ``cfg_load``'s hold by 0.99 ps beyond
-  its tolerance, on the safe side, with the cause not found.
-- The ECO trial's whole sign-off fails ``equiv`` on ten undecided
-  registers, so a metal-only ECO on the grade has no proof of equality
-  with its synthesized netlist; ``rtl`` passed.
-- The ECO's hold on the change's own path is +9.7 ps at FF in the stage.
+- The hand-off models are written without the router timer's joint input
+  switching, as sign-off times; the block's repair keeps it. Whether
+  simultaneous switching speeds these gates in silicon as the router's
+  timer models it is not known here; sign-off does not judge it.
+- The diagnostic sessions that found the models' difference ran from
+  scripts outside the repository; their reports are quoted above.
+- ``equiv`` of the ECO closes because the ECO's synthesis follows the
+  start's operator choices; an ECO whose change reshapes an operator that
+  the start built would meet the first cut's difficulty in that operator.
+- The ECO's hold on the change's own path is +9.7 ps at FF in the stage;
+  sign-off gives the whole ECO layout's worst hold as +10.8 ps.
 - The grade's trials (the quick look, the first placement and the first
   layout) ran on working scripts between commits.
 - The route stage's cell move is seen on one cell of this grade only.

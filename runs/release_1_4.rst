@@ -1,6 +1,143 @@
 Release 1.4 runs
 ================
 
+Release 1.4's commit is ``274f89f``. A first cut at ``ab4b02e`` was run
+the same way (section First cut, below); ``274f89f`` adds the hand-off
+models' timer setting and the ECO synthesis's operator choices, which
+change neither grade's layout.
+
+Runs, in fresh clones of commit ``274f89f`` with an empty ``build/`` folder
+and an empty HOME, on this machine (15 cores, 47 GB):
+
+1. ``make signoff``: the 1.06 GHz grade from the RTL to GDS, the whole
+   sign-off into ``build/signoff/full``, then the own checks on the final
+   netlist with the parasitics that sign-off extracted. 52 minutes 32
+   seconds, exit 0.
+2. ``make signoff GRADE=g1150``, in a clone of its own, started once that
+   clone's default grade had passed its placement (the grade's floorplan
+   reads the default grade's placed DEF): the 1.15 GHz grade the same way
+   into ``build/g1150``. 64 minutes 29 seconds, exit 0.
+3. ``signoff run signoff/lionfish_cac.toml --release`` on the first build.
+   22 minutes 40 seconds, exit 0.
+4. ``signoff run signoff/lionfish_cac_g1150.toml --release`` on the second.
+   17 minutes 9 seconds, exit 0.
+
+The first attempt at run 1, in the grade's clone, was stopped by the
+kernel's out-of-memory killer during sign-off, with the grade's build,
+the grade's ECO sign-off and the hand-off checks on the machine at the same
+time (``make: *** [Makefile:474: signoff] Killed`` after 19 minutes); its
+layout had built and its checks so far had passed. The script then went
+on to that build's ``--release`` run, which was stopped by hand to free
+memory. Run 1 was then made again from the start in a clone of its own. The runs shared the machine
+with the working checkout's rebuild, hand-off checks and ECO sign-offs, so
+the durations are long against a quiet machine.
+
+The final DEF, netlist and GDS of each grade, with those they are held to:
+
+=======  ==========  =======================  =======================
+grade    file        release build            held to
+=======  ==========  =======================  =======================
+1.06     final.def   ``1a8da50ebdb6f631...``  1.3, ``1a8da50e``
+1.06     final.v     ``8bc4fe0b9b86cda7...``  1.3, ``8bc4fe0b``
+1.06     final.gds   ``2c8977ffb65f0393...``  1.3, ``2c8977ff``
+1.15     final.def   ``520b7194b048ea89...``  first cut, ``520b7194``
+1.15     final.v     ``61b78e73f5e04807...``  first cut, ``61b78e73``
+1.15     final.gds   ``386d0e655a882331...``  first cut, ``386d0e65``
+=======  ==========  =======================  =======================
+
+Sign-off
+--------
+
+``make signoff``::
+
+    PASS  slack        36 of 36 items passed, 391 s
+    PASS  power        4 of 4 items passed, 996 s
+    PASS  mutants      2 of 2 items passed, 1031 s
+    PASS  drc          3 of 3 items passed, 1048 s
+    PASS  ir           2 of 2 items passed, 1198 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``make signoff GRADE=g1150``::
+
+    PASS  slack        36 of 36 items passed, 740 s
+    PASS  power        4 of 4 items passed, 1346 s
+    PASS  drc          3 of 3 items passed, 1623 s
+    PASS  ir           2 of 2 items passed, 1637 s
+    PASS  mutants      2 of 2 items passed, 1650 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac-g1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``--release``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 430 s
+    PASS  gatesim      18 of 18 items passed, 1276 s
+    PASS  drc          3 of 3 items passed, 1314 s
+    PASS  ir           2 of 2 items passed, 1340 s
+    PASS  mutants      2 of 2 items passed, 1355 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    PASS  slack        36 of 36 items passed, 346 s
+    PASS  gatesim      18 of 18 items passed, 735 s
+    PASS  drc          3 of 3 items passed, 918 s
+    PASS  mutants      2 of 2 items passed, 943 s
+    PASS  ir           2 of 2 items passed, 1016 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS lionfish_cac-g1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty.
+
+Own checks
+----------
+
+The own checks printed the same figures as in the first cut (below): in the
+1.06 GHz grade scan flush through 8 chains and 8,843 flops, SLVT 8.2%,
+idle ratio 3.4%, register file read +88.6 ps at 943 ps, port registers
+within 8.4 ps of the mean and 77 inputs on fixed buffers; in the 1.15 GHz
+grade the same chains, SLVT 9.4%, idle ratio 3.3% at 0.87 ns, register
+file read +54.3 ps at 870 ps and port registers within 7.9 ps. In each
+grade the four-state reset check passed in both release orders on the RTL,
+the synthesized netlist and the final netlist, and the equivalence checker
+proved the final netlist equal to the RTL (``Verdict: EQUIVALENT``).
+
+Hand-off and ECO
+----------------
+
+Not part of ``make signoff``, so run in the working checkout on ``274f89f``,
+whose layouts of both grades were rebuilt with the same hashes. ``make
+handoff`` and ``make test-handoff`` passed on both grades::
+
+    handoff constraints func: PASS 284 port checks within 2 ps (largest 0.50 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
+    handoff constraints shift: PASS 300 port checks within 2 ps (largest 0.50 ps), 0 bounded ones timed in both, 20 untimed in both, of 320
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.46 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
+
+    handoff constraints func: PASS 284 port checks within 2 ps (largest 0.73 ps), 0 bounded ones timed in both, 36 untimed in both, of 320
+    handoff constraints shift: PASS 300 port checks within 2 ps (largest 0.73 ps), 0 bounded ones timed in both, 20 untimed in both, of 320
+    handoff model func: PASS 266 port checks within 2 ps (largest 0.41 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
+
+The ECO trial on the 1.15 GHz grade's layout ended ``SIGNOFF PASS
+lionfish_cac-eco-g1150: 29 passed`` (run record "Speed grade 1.15 GHz").
+The same trial on the 1.06 GHz grade's layout, with the ECO's synthesis
+now following the start's choices, ended ``SIGNOFF PASS lionfish_cac-eco:
+29 passed`` with ``--record`` in 24 minutes (``equiv`` 388 s); of its 23
+record rows only ``synth_cells`` changed, from 42,966 to 42,798, and its
+layout, timing and power figures are those of the 1.3 trial (run record
+"Metal-only ECO trial on release 1.3").
+
+CI
+--
+
+CI on this cut is run on the commit that adds these records; the first
+cut's CI runs are below.
+
+First cut
+---------
+
 Runs, in a fresh clone of commit ``ab4b02e`` with an empty ``build/``
 folder and an empty HOME, on this machine (15 cores, 47 GB):
 
@@ -38,7 +175,7 @@ The 1.06 GHz grade's layout is release 1.3's byte for byte, and the
 took its figures and wrote the sign-off record.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff``::
 
@@ -87,7 +224,7 @@ working checkout it passed (2 of 2 items) at the start of the grade's
 whole ``--record`` run. ``signoff/pending`` is empty.
 
 Own checks
-----------
+~~~~~~~~~~
 
 1.06 GHz::
 
@@ -127,7 +264,7 @@ layout rebuilt with the release's scripts (the same DEF, netlist and GDS),
     handoff model func: PASS 266 port checks within 2 ps (largest 0.85 ps), 18 bounded ones timed in both, 36 untimed in both, of 320
 
 CI
---
+~~
 
 ``.ci/run`` on a clean clone of ``57878ee`` (the release commit and the
 grade's documents) with an empty HOME: ``make ci``, which now also

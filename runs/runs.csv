@@ -53,3 +53,8 @@ eco_trial_g1150,428cebd,eco,23.7,0,9.7,,0,19784,,"metal-only ECO trial (frame pa
 release_1_4,ab4b02e,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (52 min) and signoff --release (27 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.3's (run record Release 1.4 runs)"
 release_1_4_g1150,ab4b02e,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from the same clone: make signoff GRADE=g1150 (56 min) and signoff --release (22 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass at 870 ps; DEF, netlist and GDS equal the working build's (run record Release 1.4 runs)"
 drc_draws_g1150,ab4b02e,signoff,,,,,0,19784,50317,sign-off drc with seeds 1 to 4 and the default draw on the grade's GDS: 136 of 234 windows read; no rule beyond a stock block's (run record Speed grade 1.15 GHz)
+handoff_g1150,274f89f,handoff,,,,,,19784,50317,"make handoff and make test-handoff GRADE=g1150 with the models written without the router timer's joint input switching: LEF PASS, constraints within 0.73 ps, models within 0.41 ps (cfg_load hold 106.0 both; first cut 2.99 ps); default grade models within 0.46 ps (run record Speed grade 1.15 GHz)"
+eco_trial_g1150,274f89f,eco,23.7,0,9.7,,0,19784,,"metal-only ECO trial on the grade's layout with the ECO synthesis following the start's operator choices: whole ECO sign-off --record SIGNOFF PASS 29, equiv 536 s; rows committed; scan flush PASS (run record Speed grade 1.15 GHz)"
+eco_trial_1_4,274f89f,eco,24.8,0,10.9,,0,19784,,"the same trial on the 1.06 GHz grade's layout with the ECO synthesis following the start's choices: whole ECO sign-off --record SIGNOFF PASS 29; only synth_cells changed in its rows (run record Release 1.4 runs)"
+release_1_4b,274f89f,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (53 min) and signoff --release (23 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.3's (run record Release 1.4 runs)"
+release_1_4b_g1150,274f89f,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from a clean clone: make signoff GRADE=g1150 (64 min) and signoff --release (17 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass at 870 ps; DEF, netlist and GDS equal the first cut's (run record Release 1.4 runs)"

@@ -42,9 +42,32 @@ lionfish_cac-eco,max_delays_ns,10.943
 lionfish_cac-eco,period_ns,0.943
 lionfish_cac-eco,power_mw,66.9453
 lionfish_cac-eco,setup_slack_ns,0.037812
-lionfish_cac-eco,synth_cells,42966
+lionfish_cac-eco,synth_cells,42798
 lionfish_cac-eco,timed_endpoints,36978
 lionfish_cac-eco,wire_length_um,474405
+lionfish_cac-eco-g1150,bench_busy_from_ns,9064
+lionfish_cac-eco-g1150,bench_busy_to_ns,17988
+lionfish_cac-eco-g1150,bench_cycles,46902
+lionfish_cac-eco-g1150,bench_idle_from_ns,10137
+lionfish_cac-eco-g1150,bench_idle_to_ns,13617
+lionfish_cac-eco-g1150,bench_latency_r1,268
+lionfish_cac-eco-g1150,bench_latency_r2,396
+lionfish_cac-eco-g1150,bench_latency_r3,524
+lionfish_cac-eco-g1150,bench_latency_r4,652
+lionfish_cac-eco-g1150,bench_row_cycles,128
+lionfish_cac-eco-g1150,cell_area_um2,6939.99
+lionfish_cac-eco-g1150,core_area_um2,19784
+lionfish_cac-eco-g1150,die_area_um2,21036.2
+lionfish_cac-eco-g1150,excepted_endpoints,3612
+lionfish_cac-eco-g1150,exceptions,22
+lionfish_cac-eco-g1150,hold_slack_ns,0.010848
+lionfish_cac-eco-g1150,max_delays_ns,10.87
+lionfish_cac-eco-g1150,period_ns,0.87
+lionfish_cac-eco-g1150,power_mw,72.7255
+lionfish_cac-eco-g1150,setup_slack_ns,0.023433
+lionfish_cac-eco-g1150,synth_cells,43775
+lionfish_cac-eco-g1150,timed_endpoints,36978
+lionfish_cac-eco-g1150,wire_length_um,478460
 lionfish_cac-g1150,bench_busy_from_ns,9064
 lionfish_cac-g1150,bench_busy_to_ns,17988
 lionfish_cac-g1150,bench_cycles,46902
