@@ -26,8 +26,8 @@ grade into ``build/g1150/handoff``, with the constraints and models at
 870 ps. Each grade's timing models agree with flat timing of its layout
 within 0.46 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz). They
 are written, like sign-off's timing, without the router timer's speed-up of
-gates whose inputs switch together, which lowered some early delays by up
-to 3.6 ps (run record "Speed grade 1.15 GHz"). The run record "Hand-off
+gates whose inputs switch together, which lowered the early delays of the
+gates read by 3.1 to 3.6 ps (run record "Speed grade 1.15 GHz"). The run record "Hand-off
 views of the block" gives how each view is made and checked.
 
 ==============================  =============================================

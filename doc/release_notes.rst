@@ -154,8 +154,9 @@ an empty HOME (run record "Release 1.4 runs"):
 - ``make handoff`` and ``make test-handoff`` pass on both grades, and the
   ECO trial on the 1.15 GHz grade's layout ends ``SIGNOFF PASS
   lionfish_cac-eco-g1150: 29 passed``.
-- CI (``.ci/run`` on a clean clone with an empty HOME) passed on the first
-  cut's commits ``57878ee`` and ``663cf3a``. Commits after the release add run records and
+- CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+  ``4f0d4aa``, the release's records, in 9 minutes (first cut: on
+  ``57878ee`` and ``663cf3a``). Commits after the release add run records and
   documents and change neither the design nor the flow.
 
 ==============================  ==========================  ==========  ==========

@@ -288,8 +288,8 @@ GRADE=g1150`` then passes::
 On the default grade ``make handoff`` passes too, with every model within
 0.46 ps of flat timing (0.85 ps with the setting on). The setting changes
 only the views: the block's own repair and the flow's reports keep it, so
-they read early delays on such gates up to about 3.6 ps lower than
-sign-off does, which leaves hold margin, not less.
+they read early delays on such gates lower than sign-off does (3.1 to
+3.6 ps on the two gates read), which leaves hold margin, not less.
 
 =================================  ===========  ============  ===========
 ports (grade, flat timing)         budget       setup, SS     hold, FF

@@ -132,8 +132,14 @@ layout, timing and power figures are those of the 1.3 trial (run record
 CI
 --
 
-CI on this cut is run on the commit that adds these records; the first
-cut's CI runs are below.
+``.ci/run`` on a clean clone of ``4f0d4aa`` (the release commit and these
+records) with an empty HOME passed in 8 minutes 39 seconds, after the
+release runs had ended. Its last step, sign-off's lock and design checks
+on the grade's configuration, passed the design check (``PASS  design
+14 of 14 items passed``); the lock check had nothing to compare in a clone
+that stands alone.
+
+The first cut's CI runs are below.
 
 First cut
 ---------
