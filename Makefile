@@ -257,12 +257,20 @@ HANDOFF_MODEL_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model/$(TOP)_$(m
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_func_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
 
-# One session writes the abstract, both netlists and the parasitics.
-$(HANDOFF)/$(TOP).lef: flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
+# One session writes the router's abstract, both netlists and the parasitics.
+HANDOFF_ABSTRACT := $(HANDOFF)/abstract/$(TOP).lef
+HANDOFF_TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+$(HANDOFF_ABSTRACT): flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
 	$(call pnr_handoff,flow/handoff.tcl,$(HANDOFF),handoff,FLOW_DIR=$(FLOW_BUILD) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC))
 
-$(filter-out %.lef,$(HANDOFF_LAYOUT)): $(HANDOFF)/$(TOP).lef
+$(filter-out %.lef,$(HANDOFF_LAYOUT)): $(HANDOFF_ABSTRACT)
 	test -f $@
+
+# The router's abstract obstructs each used layer over the whole die, its own pins included, so
+# the chip's router could reach no pin. The chip's abstract opens each layer's obstruction around
+# the pins on it by one routing pitch.
+$(HANDOFF)/$(TOP).lef: flow/handoff_lef.py $(HANDOFF_ABSTRACT) $(HANDOFF_TECH_LEF)
+	python3 flow/handoff_lef.py $(HANDOFF_ABSTRACT) $@ --tech $(HANDOFF_TECH_LEF)
 
 # The cells of the hand-off's OpenSTA sessions, with the SEQ libraries read from run-time copies.
 # With scan_en at 1 the condition of a clock gate's conditional fall arc holds, and OpenSTA then
@@ -386,12 +394,22 @@ check-handoff-model: $(HANDOFF_CHECK)/model_func.txt
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/constraints_$(mode).txt)
 
 # The M9 supply pins are held to the pairs of the integration notes' IR drop table.
-check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def doc/integration.rst
+check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def doc/integration.rst checks/check_handoff_lef.py
 	mkdir -p $(HANDOFF_CHECK)
 	python3 checks/check_handoff_lef.py $< --netlist $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
-		| tee $(HANDOFF_CHECK)/lef.txt
+		--tech $(HANDOFF_TECH_LEF) | tee $(HANDOFF_CHECK)/lef.txt
 
-handoff: handoff-views check-handoff-lef check-handoff-sdc check-handoff-model
+# The netlist for the chip's LVS against the final netlist, with the supply pins of each master
+# read from the cell and register file abstracts
+HANDOFF_CELL_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(ASAP7)/lef/fakeregfile_128x64.lef
+handoff_pg = python3 checks/check_handoff_pg.py $(1) --netlist $(FLOW_BUILD)/final.v --lef $(HANDOFF_CELL_LEF)
+
+check-handoff-pg: $(HANDOFF)/$(TOP).pg.v $(FLOW_BUILD)/final.v checks/check_handoff_pg.py
+	mkdir -p $(HANDOFF_CHECK)
+	$(call handoff_pg,$<) | tee $(HANDOFF_CHECK)/pg.txt
+
+handoff: handoff-views check-handoff-lef check-handoff-pg check-handoff-sdc check-handoff-model
 
 # Each check must refuse its wrong input: a model with a shifted arc, a dropped arc and a missing
 # port, constraints with a tighter budget, arrivals timed with the kit's clock gates, and an
@@ -434,19 +452,33 @@ test-handoff-arrivals: flow/handoff_arrivals.tcl $(FLOW_BUILD)/final.v $(HANDOFF
 	grep -q '^handoff arrivals: FAIL [0-9]* of [0-9]* clk registers see no rising edge in shift at ff' \
 		$(HANDOFF_TEST)/arrivals_shift_ff.log
 
-test-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def doc/integration.rst
+# The router's own abstract, with every pin under an obstruction of its layer, is refused too.
+test-handoff-lef: $(HANDOFF)/$(TOP).lef $(HANDOFF_ABSTRACT) $(FLOW_BUILD)/final.def doc/integration.rst
 	mkdir -p $(HANDOFF_TEST)
 	$(call handoff_break,handoff_lef_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP).lef)
 	! python3 checks/check_handoff_lef.py $(HANDOFF_TEST)/$(TOP).lef --netlist $(FLOW_BUILD)/final.v \
-		--def $(FLOW_BUILD)/final.def | tee $(HANDOFF_TEST)/lef.log
-	grep -q '^handoff LEF: FAIL 6 problems' $(HANDOFF_TEST)/lef.log
+		--def $(FLOW_BUILD)/final.def --tech $(HANDOFF_TECH_LEF) | tee $(HANDOFF_TEST)/lef.log
+	grep -q '^handoff LEF: FAIL 22 problems' $(HANDOFF_TEST)/lef.log
 	grep -q '^  M9 pair at 80.78 um has no VDD pin' $(HANDOFF_TEST)/lef.log
 	grep -q '^  VDD pin at x 80.664 to 82.264 um belongs to no listed M9 pair' $(HANDOFF_TEST)/lef.log
+	grep -q '^  VDD at 80.664 2.151 lies under an obstruction on M9' $(HANDOFF_TEST)/lef.log
+	! python3 checks/check_handoff_lef.py $(HANDOFF_ABSTRACT) --netlist $(FLOW_BUILD)/final.v \
+		--def $(FLOW_BUILD)/final.def --tech $(HANDOFF_TECH_LEF) | tee $(HANDOFF_TEST)/lef_abstract.log
+	grep -q '^handoff LEF: FAIL 186 problems' $(HANDOFF_TEST)/lef_abstract.log
+	test "$$(grep -c '^  .* lies under an obstruction on M[459]$$' $(HANDOFF_TEST)/lef_abstract.log)" = 186
 
-test-handoff: test-handoff-lef test-handoff-arrivals test-handoff-sdc test-handoff-model
+# A power netlist with one supply pin left off
+test-handoff-pg: $(HANDOFF)/$(TOP).pg.v $(FLOW_BUILD)/final.v
+	mkdir -p $(HANDOFF_TEST)
+	$(call handoff_break,handoff_pg_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP).pg.v)
+	! $(call handoff_pg,$(HANDOFF_TEST)/$(TOP).pg.v) | tee $(HANDOFF_TEST)/pg.log
+	grep -q '^handoff pg netlist: FAIL 1 problems' $(HANDOFF_TEST)/pg.log
+	grep -q '^  \\u_line_buffer.g_sram\[0\].u_sram.u_regfile: VSS is not connected' $(HANDOFF_TEST)/pg.log
 
-.PHONY: handoff handoff-views check-handoff-model check-handoff-sdc check-handoff-lef \
-	test-handoff test-handoff-model test-handoff-arrivals test-handoff-sdc test-handoff-lef
+test-handoff: test-handoff-lef test-handoff-pg test-handoff-arrivals test-handoff-sdc test-handoff-model
+
+.PHONY: handoff handoff-views check-handoff-model check-handoff-sdc check-handoff-lef check-handoff-pg \
+	test-handoff test-handoff-model test-handoff-arrivals test-handoff-sdc test-handoff-lef test-handoff-pg
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.

@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-parser = argparse.ArgumentParser(description="writes a wrong copy of a timing model (.lib), an abstract (.lef) or constraints (.sdc)")
+parser = argparse.ArgumentParser(description="writes a wrong copy of a timing model (.lib), an abstract (.lef), constraints (.sdc) or a netlist (.v)")
 parser.add_argument("recipe", type=Path, help="one edit a line")
 parser.add_argument("view", type=Path)
 parser.add_argument("out", type=Path)
@@ -137,10 +137,26 @@ def edit_sdc(text, words):
     fail(f"unknown edit: {' '.join(words)}")
 
 
+# NETLIST
+def edit_verilog(text, words):
+    if words[0] == "connection" and len(words) == 4 and words[3] == "drop":
+        name = words[1]
+        start = text.find(f" {name} ")
+        if start < 0:
+            fail(f"no instance {name} in {args.view}")
+        end = text.index(";", start)
+        statement = text[start:end]
+        kept, count = re.subn(rf",?\s*\.{re.escape(words[2])}\([^()]*\)", "", statement, count=1)
+        if count == 0:
+            fail(f"no pin {words[2]} on {name} in {args.view}")
+        return text[:start] + kept + text[end:]
+    fail(f"unknown edit: {' '.join(words)}")
+
+
 if not args.recipe.is_file() or not args.view.is_file():
     fail(f"missing {args.recipe if not args.recipe.is_file() else args.view}")
 text = args.view.read_text()
-edit = {".lib": edit_liberty, ".lef": edit_lef, ".sdc": edit_sdc}.get(args.view.suffix)
+edit = {".lib": edit_liberty, ".lef": edit_lef, ".sdc": edit_sdc, ".v": edit_verilog}.get(args.view.suffix)
 if edit is None:
     fail(f"no edits for {args.view}")
 count = 0

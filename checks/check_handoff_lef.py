@@ -18,6 +18,7 @@ parser.add_argument("--netlist", type=Path, required=True, help="for the ports a
 parser.add_argument("--def", dest="def_file", type=Path, required=True, help="for the die and the layers in use")
 parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"), help="for the pin plan")
 parser.add_argument("--limits", type=Path, default=Path("signoff/lionfish_cac.limits.toml"))
+parser.add_argument("--tech", type=Path, required=True, help="technology LEF, for each layer's routing pitch")
 parser.add_argument("--notes", type=Path, default=Path("doc/integration.rst"), help="for the M9 pairs of the IR drop section")
 parser.add_argument("--top", default="lionfish_cac")
 args = parser.parse_args()
@@ -28,7 +29,7 @@ def fail(reason):
     sys.exit(1)
 
 
-for path in (args.lef, args.netlist, args.def_file, args.settings, args.limits, args.notes):
+for path in (args.lef, args.netlist, args.def_file, args.settings, args.limits, args.notes, args.tech):
     if not path.is_file():
         fail(f"missing {path}")
 
@@ -222,12 +223,71 @@ for name, offset in offsets.items():
 for layer in sorted(used_layers - obstructed, key=lambda name: int(name[1:])):
     problems.append(f"no obstruction on {layer}, which the layout uses")
 
+
+# CLEARANCE
+# A router reaches a pin only where no obstruction of its own layer covers it, so each pin shape
+# stands clear of them by one routing pitch, and the obstructions cover the rest of the die.
+def dbu(value):
+    return round(value * 1000)
+
+
+def union_area(rects):
+    edges = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    area = 0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered, top = 0, None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                covered += upper - bottom
+                top = upper
+            elif upper > top:
+                covered += upper - top
+                top = upper
+        area += covered * (right - left)
+    return area
+
+
+pitches = {}
+for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", args.tech.read_text(), re.M | re.S):
+    pitch = re.search(r"^\s*PITCH\s+([\d.]+)", match.group(2), re.M)
+    if re.search(r"^\s*TYPE\s+ROUTING\s*;", match.group(2), re.M) and pitch:
+        pitches[match.group(1)] = dbu(float(pitch.group(1)))
+blocked = {}
+for layer, *rect in shapes(obstruction.group(1)) if obstruction else []:
+    blocked.setdefault(layer, []).append(tuple(dbu(value) for value in rect))
+die_box = (0, 0, dbu(width), dbu(height))
+cleared = {}
+for name in sorted(pins):
+    for layer, *rect in pins[name]["shapes"]:
+        if layer not in pitches:
+            problems.append(f"{name} is on {layer}, which has no routing pitch")
+            continue
+        x0, y0, x1, y1 = (dbu(value) for value in rect)
+        pitch = pitches[layer]
+        clear = (max(0, x0 - pitch), max(0, y0 - pitch), min(die_box[2], x1 + pitch), min(die_box[3], y1 + pitch))
+        cleared.setdefault(layer, []).append(clear)
+        for other in blocked.get(layer, []):
+            if min(x1, other[2]) > max(x0, other[0]) and min(y1, other[3]) > max(y0, other[1]):
+                problems.append(f"{name} at {rect[0]:g} {rect[1]:g} lies under an obstruction on {layer}")
+                break
+            if min(clear[2], other[2]) > max(clear[0], other[0]) and min(clear[3], other[3]) > max(clear[1], other[1]):
+                problems.append(f"{name} at {rect[0]:g} {rect[1]:g} is within one pitch ({pitch / 1000:g} um) "
+                                f"of an obstruction on {layer}")
+                break
+for layer in sorted(used_layers & obstructed, key=lambda name: int(name[1:])):
+    open_area = die_box[2] * die_box[3] - union_area(blocked[layer] + cleared.get(layer, []))
+    if open_area > 0:
+        problems.append(f"{open_area / 1e6:.3f} um2 of {layer} outside the pins' clearance is not obstructed")
+
 if problems:
     print(f"handoff LEF: FAIL {len(problems)} problems ({args.lef})")
     for problem in problems:
         print(f"  {problem}")
     sys.exit(1)
 signal_count = len(pins) - len(supplies)
+strap_count = "/".join(sorted({str(len(pins[name]["shapes"])) for name in ("VDD", "VSS")}))
 metals = sorted(used_layers, key=lambda name: int(name[1:]))
 print(f"handoff LEF: PASS {signal_count} signal pins for {len(ports)} ports on their planned edges and layers, "
-      f"VDD and VSS on {supply_layer} at the {len(pairs)} listed pairs, obstructions on {metals[0]} to {metals[-1]} ({args.lef})")
+      f"VDD and VSS on {supply_layer} at the {len(pairs)} listed pairs with {strap_count} straps each, "
+      f"obstructions on {metals[0]} to {metals[-1]} clear of every pin by one pitch of its layer ({args.lef})")

@@ -10,9 +10,11 @@ load_corners 11_final
 puts "constraints: func $sdc_file, shift $shift_sdc_file"
 
 # ABSTRACT
-# Every layer that the block draws on is blocked over the whole die, so the
-# top routes nothing across the block and joins its supply at the M9 pins.
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+# Every layer that the block draws on is blocked over the whole die, pins
+# included, so the top routes nothing across the block. The chip's abstract
+# is this one opened around each pin (flow/handoff_lef.py).
+file mkdir $handoff_dir/abstract
+write_abstract_lef -bloat_occupied_layers $handoff_dir/abstract/$design.lef
 
 # NETLISTS
 write_verilog $handoff_dir/$design.v
