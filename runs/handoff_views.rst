@@ -56,10 +56,16 @@ committed.
 
 The abstract holds 164 pins: the 162 signal ports, each on its planned edge
 and layer (``s_axis_*`` west and ``m_axis_*`` east on M4, ``cfg_*`` north and
-``clk``, ``rst_n`` and ``scan_*`` south on M5), and VDD and VSS with 13 M9
-straps each. Every layer the layout uses, M1 to M9, and the threshold implant
+``clk``, ``rst_n`` and ``scan_*`` south on M5), and VDD and VSS with 12 M9
+straps each. This record gave 13 until release 1.5, a count that no check
+had read. The 12 are counted in both grades' abstracts of the 1.4 layouts by
+``make check-handoff-lef`` (run record "Hand-off abstract and power
+netlist"), as the integration notes give them.
+Every layer the layout uses, M1 to M9, and the threshold implant
 layers are obstructed over the whole die, so the chip routes nothing across
-the block and joins its supply at the M9 pins.
+the block and joins its supply at the M9 pins. Up to release 1.4 that
+obstruction covered the pins too; since 1.5 the chip's abstract leaves
+each pin clear (same record).
 
 Parasitics
 ----------
