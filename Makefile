@@ -249,16 +249,17 @@ HANDOFF_CHECK := $(HANDOFF)/check
 HANDOFF_LIMITS := signoff/lionfish_cac.limits.toml
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
-HANDOFF_LAYOUT := $(addprefix $(HANDOFF)/$(TOP),.lef .v .pg.v .max.spef .min.spef)
+# The router's abstract stands for the session's views, which the chip's abstract is made from.
+HANDOFF_ABSTRACT := $(HANDOFF)/abstract/$(TOP).lef
+HANDOFF_LAYOUT := $(HANDOFF_ABSTRACT) $(addprefix $(HANDOFF)/$(TOP),.v .pg.v .max.spef .min.spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_MODEL_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model/$(TOP)_$(mode).sdc)
 # Functional mode only: in shift mode the router's timer checks the data pins of the scan flops,
 # which OpenSTA and sign-off leave untimed there, so a shift model disagrees with flat timing.
 HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_func_$(corner).lib)
-HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
 
 # One session writes the router's abstract, both netlists and the parasitics.
-HANDOFF_ABSTRACT := $(HANDOFF)/abstract/$(TOP).lef
 HANDOFF_TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 $(HANDOFF_ABSTRACT): flow/handoff.tcl $(FLOW_CLOSING_COMMON) $(FLOW_BUILD)/11_final.odb
 	$(call pnr_handoff,flow/handoff.tcl,$(HANDOFF),handoff,FLOW_DIR=$(FLOW_BUILD) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC))
@@ -479,6 +480,88 @@ test-handoff: test-handoff-lef test-handoff-pg test-handoff-arrivals test-handof
 
 .PHONY: handoff handoff-views check-handoff-model check-handoff-sdc check-handoff-lef check-handoff-pg \
 	test-handoff test-handoff-model test-handoff-arrivals test-handoff-sdc test-handoff-lef test-handoff-pg
+
+# TRIAL TOP
+# Three instances of the block in a top of their own, built from the hand-off views alone: the
+# abstract for layout and the timing models for the clock report. make trial-layout, and a size
+# of the plan from the command line for a trial of it:
+# make trial-global TRIAL=build/trial/size/channel_0.54 TRIAL_CHANNEL=0.54
+# TRIAL_LEF names another abstract, for a diagnostic run into a folder of its own.
+TRIAL := $(BUILD)/trial
+TRIAL_LEF := $(HANDOFF)/$(TOP).lef
+TRIAL_MODELS := $(foreach corner,ss ff,$(HANDOFF)/$(TOP)_func_$(corner).lib)
+TRIAL_THREADS := 4
+TRIAL_COMMON := trial/settings.tcl trial/procs.tcl
+TRIAL_TECH := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+TRIAL_OUTPUTS := $(addprefix $(TRIAL)/cac_trial_top.,v spef def odb) $(TRIAL)/layout.txt $(TRIAL)/clock.txt
+pnr_trial = mkdir -p $(TRIAL) && TRIAL_DIR=$(TRIAL) HANDOFF_DIR=$(HANDOFF) BLOCK_LEF=$(TRIAL_LEF) \
+	THREADS=$(TRIAL_THREADS) $(2) $(PNR) -threads $(TRIAL_THREADS) -no_init -no_splash -exit -log $(TRIAL)/$(1).log \
+	trial/$(1).tcl
+
+# The sizes given on the command line, kept in a file that changes only when they do
+TRIAL_SIZES := $(foreach size,WEST_STRIP CHANNEL CORRIDOR NORTH_STRIP SOUTH_STRIP,$(size)=$(TRIAL_$(size)))
+$(TRIAL)/sizes.txt: FORCE
+	@mkdir -p $(@D)
+	@new=$@.$$$$; echo "$(TRIAL_SIZES)" > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+# The hand-off views are read, never made here: their content is stamped, once for each trial folder.
+TRIAL_VIEWS := trial_views_$(subst /,_,$(TRIAL))
+STAMP_$(TRIAL_VIEWS) = $(TRIAL_LEF) $(TRIAL_MODELS)
+
+$(TRIAL)/0_netlist.v $(TRIAL)/0_plan.tcl &: trial/top_netlist.py trial/settings.tcl $(call stamp,$(TRIAL_VIEWS)) \
+		$(TRIAL)/sizes.txt
+	$(foreach size,$(TRIAL_SIZES),TRIAL_$(size)) python3 trial/top_netlist.py --lef $(TRIAL_LEF) \
+		--settings trial/settings.tcl --netlist $(TRIAL)/0_netlist.v --plan $(TRIAL)/0_plan.tcl
+
+$(TRIAL)/1_floorplan.odb: trial/floorplan.tcl $(TRIAL_COMMON) $(TRIAL)/0_netlist.v
+	$(call pnr_trial,floorplan)
+
+$(TRIAL)/2_pdn.odb: trial/pdn.tcl $(TRIAL_COMMON) $(TRIAL)/1_floorplan.odb
+	$(call pnr_trial,pdn)
+
+$(TRIAL)/3_place.odb: trial/place.tcl $(TRIAL_COMMON) $(TRIAL)/2_pdn.odb
+	$(call pnr_trial,place)
+
+# Sizes are judged on the global route, which stops here with its overflow when it does not converge.
+$(TRIAL)/4_global.odb: trial/route.tcl $(TRIAL_COMMON) $(TRIAL)/3_place.odb
+	$(call pnr_trial,route,ROUTE_STOP=global)
+
+$(TRIAL)/4_route.odb: trial/route.tcl $(TRIAL_COMMON) $(TRIAL)/3_place.odb
+	$(call pnr_trial,route)
+
+$(TRIAL_OUTPUTS) &: trial/final.tcl $(TRIAL_COMMON) $(TRIAL)/4_route.odb
+	$(call pnr_trial,final)
+
+# The V9 vias on each M9 strap of each instance, from the final DEF
+TRIAL_STRAPS = python3 trial/check_straps.py $(1) --lef $(TRIAL_LEF) --tech $(TRIAL_TECH) --instances p0 p1 p2
+$(TRIAL)/straps.txt: trial/check_straps.py trial/straps.py $(TRIAL)/cac_trial_top.def
+	$(call TRIAL_STRAPS,$(TRIAL)/cac_trial_top.def) --table $(TRIAL)/strap_table.txt | tee $@.log
+	mv $@.log $@
+
+# The check must refuse a copy of the final DEF with one strap's vias taken out.
+TRIAL_TEST := $(TRIAL)/test
+test-trial-straps: trial/check_straps.py trial/break_straps.py trial/straps.py tests/cases/trial_straps_wrong.txt \
+		$(TRIAL)/cac_trial_top.def
+	mkdir -p $(TRIAL_TEST)
+	python3 trial/break_straps.py tests/cases/trial_straps_wrong.txt $(TRIAL)/cac_trial_top.def \
+		$(TRIAL_TEST)/cac_trial_top.def --lef $(TRIAL_LEF) --tech $(TRIAL_TECH)
+	! $(call TRIAL_STRAPS,$(TRIAL_TEST)/cac_trial_top.def) | tee $(TRIAL_TEST)/straps.log
+	grep -q '^trial straps: FAIL 1 problems' $(TRIAL_TEST)/straps.log
+	grep -q '^  p1 VDD strap 6 at x .* has no V9 via$$' $(TRIAL_TEST)/straps.log
+
+# The picture of the trial, scaled down for the documents as the README's is
+$(TRIAL)/trial_top.png: trial/save_image.tcl $(TRIAL)/cac_trial_top.def
+	DEF=$(TRIAL)/cac_trial_top.def IMAGE=$@ BLOCK_LEF=$(TRIAL_LEF) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit trial/save_image.tcl
+
+trial-picture: $(TRIAL)/trial_top.png
+	convert $< -resize 640x -colors 64 doc/images/trial_top.png
+
+trial-global: $(TRIAL)/4_global.odb
+trial-layout: $(TRIAL_OUTPUTS) $(TRIAL)/straps.txt $(TRIAL)/trial_top.png
+trial: trial-layout
+
+.PHONY: trial trial-layout trial-global trial-picture test-trial-straps
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.

@@ -31,15 +31,18 @@ def microns(value):
     return f"{value / UNITS:g}"
 
 
-# PITCHES
+# PITCHES AND WIDTHS
 # The first pitch of a layer, which on M2 is the row's first and last track.
 pitches = {}
+widths = {}
 for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", args.tech.read_text(), re.M | re.S):
     body = match.group(2)
     if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M):
         pitch = re.search(r"^\s*PITCH\s+([\d.]+)", body, re.M)
-        if pitch:
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        if pitch and width:
             pitches[match.group(1)] = units(pitch.group(1))
+            widths[match.group(1)] = width.group(1)
 
 # ABSTRACT
 text = args.abstract.read_text()
@@ -100,6 +103,12 @@ for line in obstruction.group(1).splitlines():
     words = line.replace(";", " ").split()
     if words[:1] == ["LAYER"]:
         layer = words[1]
+        # A router spaces to an obstruction as to metal of its drawn width, and the opened layers'
+        # obstructions are wide, which asks 0.072 um on M4 and M5 against the 0.048 um opening.
+        # The block draws nothing wider than the minimum on M4 and M5 within 2.1 um of its edges,
+        # and nothing on M9 beside its straps, so these obstructions count as minimum-width metal.
+        if layer in holes:
+            line = f"{line[:len(line) - len(line.lstrip())]}LAYER {layer} DESIGNRULEWIDTH {widths[layer]} ;"
         lines.append(line)
         continue
     if words[:1] != ["RECT"] or layer not in holes:
