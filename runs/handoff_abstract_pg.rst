@@ -5,7 +5,8 @@ Run: ``make check-handoff-lef test-handoff-lef check-handoff-pg
 test-handoff-pg`` and the same with ``GRADE=g1150``, on the 1.4 layouts of
 both grades (final DEF ``1a8da50e`` and ``520b7194``), commit ``cf36438``,
 with ``-o`` on the router's abstract so that the router session was not run
-again. 52 and 43 seconds.
+again, 52 and 43 seconds; the abstract's design-rule width came with
+``f20abd4`` and was checked the same way.
 
 Abstract
 --------
@@ -22,8 +23,16 @@ For each routing layer that holds pins it opens the die-sized obstruction
 around every pin shape on that layer by one routing pitch of the layer
 (0.048 um on M4 and M5, 0.08 um on M9, from the technology LEF), and keeps
 the rest of the die obstructed. The opened layer is written as vertical
-slabs between the holes' edges. Nothing else in the LEF changes, and the
-router's abstract is kept as ``build/handoff/abstract/lionfish_cac.lef``.
+slabs between the holes' edges, and each opened layer's obstruction carries
+the layer's minimum width as its design-rule width (``DESIGNRULEWIDTH``
+0.024 um on M4 and M5, 0.04 um on M9). Without it a router spaces to the
+obstruction as to wide metal, 0.072 um on M4 and M5 against the 0.048 um
+opening, and the trial top's first route left 2,749 violations at the pins
+(run record "Trial top"). The block draws nothing wider than the minimum on
+M4 and M5 within 2.1 um of its edges and nothing on M9 beside its straps, so
+the width holds for the metal near the pins. Nothing else in the LEF
+changes, and the router's abstract is kept as
+``build/handoff/abstract/lionfish_cac.lef``.
 
 ==========  ============  =====================  ======================
 layer       pin shapes    rectangles, 1.4        rectangles, 1.5
