@@ -254,9 +254,8 @@ HANDOFF_ABSTRACT := $(HANDOFF)/abstract/$(TOP).lef
 HANDOFF_LAYOUT := $(HANDOFF_ABSTRACT) $(addprefix $(HANDOFF)/$(TOP),.v .pg.v .max.spef .min.spef)
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_MODEL_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/model/$(TOP)_$(mode).sdc)
-# Functional mode only: in shift mode the router's timer checks the data pins of the scan flops,
-# which OpenSTA and sign-off leave untimed there, so a shift model disagrees with flat timing.
-HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_func_$(corner).lib)
+HANDOFF_LIBERTY := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF_LAYOUT) $(HANDOFF_SDC) $(HANDOFF_LIBERTY)
 
 # One session writes the router's abstract, both netlists and the parasitics.
@@ -367,8 +366,8 @@ $(HANDOFF_CHECK)/signoff_%.tsv: checks/handoff_ports.tcl $(FLOW_BUILD)/final.v $
 $(HANDOFF_CHECK)/model_%.tsv: checks/handoff_ports.tcl $(HANDOFF_CHECK)/wrapper.v $(HANDOFF)/$(TOP)_%.lib $(HANDOFF_SDC)
 	$(call handoff_ports,$@,$*,$(TOP)_wrapper,$(HANDOFF_CHECK)/wrapper.v,$(HANDOFF)/$(TOP)_$(call handoff_mode,$*).sdc,)
 
-HANDOFF_PORTS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/model_func_$(corner).tsv \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/flat_$(mode)_$(corner).tsv $(HANDOFF_CHECK)/signoff_$(mode)_$(corner).tsv))
+HANDOFF_PORTS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/model_$(mode)_$(corner).tsv \
+	$(HANDOFF_CHECK)/flat_$(mode)_$(corner).tsv $(HANDOFF_CHECK)/signoff_$(mode)_$(corner).tsv))
 .SECONDARY: $(HANDOFF_PORTS)
 
 # $(call handoff_compare,WHAT,MODE,CANDIDATE PREFIX,OUT PREFIX,MODELS)
@@ -378,10 +377,11 @@ handoff_compare = python3 checks/handoff_compare.py $(1) --mode $(2) --netlist $
 	$(HANDOFF_CHECK)/$(if $(findstring model,$(1)),flat,signoff)_$(2)_ff.tsv \
 	--candidate $(3)_$(2)_ss.tsv $(3)_$(2)_ff.tsv --out $(4).table 2>&1 | tee $(4).log
 
-$(HANDOFF_CHECK)/model_func.txt: checks/handoff_compare.py $(HANDOFF_LIBERTY) \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_func_$(corner).tsv $(HANDOFF_CHECK)/model_func_$(corner).tsv)
-	$(call handoff_compare,model,func,$(HANDOFF_CHECK)/model,$(basename $@),$(HANDOFF_LIBERTY))
-	grep -q '^handoff model func: PASS' $(basename $@).log
+# One comparison for each mode, of both corners' models: make build/handoff/check/model_shift.txt
+$(HANDOFF_CHECK)/model_%.txt: checks/handoff_compare.py $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_%_$(corner).lib \
+		$(HANDOFF_CHECK)/flat_%_$(corner).tsv $(HANDOFF_CHECK)/model_%_$(corner).tsv)
+	$(call handoff_compare,model,$*,$(HANDOFF_CHECK)/model,$(basename $@),$(filter %.lib,$^))
+	grep -q '^handoff model $*: PASS' $(basename $@).log
 	mv $(basename $@).log $@
 
 $(HANDOFF_CHECK)/constraints_%.txt: checks/handoff_compare.py \
@@ -390,7 +390,7 @@ $(HANDOFF_CHECK)/constraints_%.txt: checks/handoff_compare.py \
 	grep -q '^handoff constraints $*: PASS' $(basename $@).log
 	mv $(basename $@).log $@
 
-check-handoff-model: $(HANDOFF_CHECK)/model_func.txt
+check-handoff-model: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/model_$(mode).txt)
 
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/constraints_$(mode).txt)
 
@@ -413,14 +413,15 @@ check-handoff-pg: $(HANDOFF)/$(TOP).pg.v $(FLOW_BUILD)/final.v checks/check_hand
 handoff: handoff-views check-handoff-lef check-handoff-pg check-handoff-sdc check-handoff-model
 
 # Each check must refuse its wrong input: a model with a shifted arc, a dropped arc and a missing
-# port, constraints with a tighter budget, arrivals timed with the kit's clock gates, and an
-# abstract with pins on wrong layers, a missing pin, a missing obstruction and a moved supply strap.
+# port, a shift model with a check on an unread input, constraints with a tighter budget, arrivals
+# timed with the kit's clock gates, and an abstract with pins on wrong layers, a missing pin, a
+# missing obstruction and a moved supply strap.
 # The wrong views are made from the right ones by the recipes in tests/cases.
 HANDOFF_TEST := $(BUILD)/handoff_test
 handoff_break = python3 checks/break_handoff_view.py tests/cases/$(1) $(2) $(3)
 
 test-handoff-model: $(HANDOFF_LIBERTY) $(HANDOFF_CHECK)/wrapper.v \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_func_$(corner).tsv)
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECK)/flat_$(mode)_$(corner).tsv))
 	mkdir -p $(HANDOFF_TEST)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_break,handoff_model_wrong.txt,\
 		$(HANDOFF)/$(TOP)_func_$(corner).lib,$(HANDOFF_TEST)/$(TOP)_func_$(corner).lib) &&) true
@@ -433,6 +434,15 @@ test-handoff-model: $(HANDOFF_LIBERTY) $(HANDOFF_CHECK)/wrapper.v \
 	grep -q '^  m_axis_tvalid setup slack' $(HANDOFF_TEST)/model_func.log
 	grep -q '^  s_axis_tvalid has no hold arc in the model' $(HANDOFF_TEST)/model_func.log
 	grep -q '^  cfg_sdo is missing from' $(HANDOFF_TEST)/model_func.log
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_break,handoff_shift_model_wrong.txt,\
+		$(HANDOFF)/$(TOP)_shift_$(corner).lib,$(HANDOFF_TEST)/$(TOP)_shift_$(corner).lib) &&) true
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ports,$(HANDOFF_TEST)/model_shift_$(corner).tsv,shift_$(corner),\
+		$(TOP)_wrapper,$(HANDOFF_CHECK)/wrapper.v,$(HANDOFF)/$(TOP)_shift.sdc,,\
+		$(HANDOFF_TEST)/$(TOP)_shift_$(corner).lib $(call handoff_buffers,$(call handoff_upper,$(corner)))) &&) true
+	! $(call handoff_compare,model,shift,$(HANDOFF_TEST)/model,$(HANDOFF_TEST)/model_shift,\
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TEST)/$(TOP)_shift_$(corner).lib))
+	grep -q '^handoff model shift: FAIL 1 differences' $(HANDOFF_TEST)/model_shift.log
+	grep -q '^  s_axis_tdata\[63\] is timed for setup in the model alone' $(HANDOFF_TEST)/model_shift.log
 
 test-handoff-sdc: $(HANDOFF)/$(TOP)_shift.sdc $(HANDOFF_CHECK)/signoff_shift_ss.tsv $(HANDOFF_CHECK)/signoff_shift_ff.tsv \
 		$(HANDOFF_SEQ)

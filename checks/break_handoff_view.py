@@ -72,6 +72,13 @@ def edit_liberty(text, words):
                 chosen.append((group_start, group_end_at))
         if not chosen:
             fail(f"no {side} {timing_type} arc on {name}")
+        if action == "copy" and len(words) == 6:
+            groups = "".join(text[group_start:group_end_at].lstrip("\n") + "\n" for group_start, group_end_at in chosen)
+            target_start, target_end = liberty_pin(text, words[5])
+            if timing_groups(text, target_start, target_end):
+                fail(f"{words[5]} already has arcs in {args.view}")
+            closing = text.rindex("\n", target_start, target_end - 1) + 1
+            return text[:closing] + groups + text[closing:]
         for group_start, group_end_at in reversed(chosen):
             group = text[group_start:group_end_at]
             if action == "drop":

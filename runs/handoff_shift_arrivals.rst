@@ -213,4 +213,6 @@ What went unchecked
 - The reason given for having no shift-mode model (the model writer times
   the scan flops' data pins in shift mode, flat timing does not) was found
   with the kit's libraries. With the copies, flat timing in shift mode times
-  the ``D`` pins of gated scan flops too, and a shift model was not tried.
+  the ``D`` pins of gated scan flops too, and a shift model was not tried
+  here. Release 1.5 tried it and it agrees (run record "Hand-off shift-mode
+  models").

@@ -153,12 +153,12 @@ delays by 5%, as these constraints do, times the model as flat timing does,
 and one that leaves the model underated reads its outputs about 23 ps early
 at SS.
 
-We deliver no shift-mode models. In shift mode the router's timer checks the
-data pins of the scan flops through their unconditioned setup arcs, where
-OpenSTA and sign-off leave them untimed: a shift model had 72 ports with
-setup and hold that flat timing does not time, and ``s_axis_tvalid`` 144 ps
-tighter than flat. Shift timing at the chip is flat, with the shift
-constraints.
+Up to release 1.4 we delivered no shift-mode models: a shift model had 72
+ports with setup and hold that flat timing did not time, and
+``s_axis_tvalid`` 144 ps tighter than flat, which was put down to the
+router's timer. Release 1.5 found the cause on the flat side, which then read
+the kit's clock gate views, and delivers shift models that pass the same
+check (run record "Hand-off shift-mode models").
 
 Checks
 ------
@@ -282,10 +282,11 @@ What went unchecked
   the resets and scan inputs read one insertion delay optimistic against
   their ``set_max_delay -ignore_clock_latency`` bounds, and the functional
   ``scan_out`` one insertion delay pessimistic.
-- No shift-mode model, and no TT view.
-- The power netlist was not run through LVS against the GDS, and the abstract
-  was not placed in a trial top: no router has seen its pins or its
-  obstructions. It has no antenna figures, as ASAP7 has none.
+- No TT view (shift-mode models came with release 1.5).
+- The power netlist was not run through LVS against the GDS. Until release
+  1.5 it was not compared with the final netlist, and the abstract was not
+  placed in a top (run records "Hand-off abstract and power netlist" and
+  "Trial top"). It has no antenna figures, as ASAP7 has none.
 - The constraints are exact for setup at SS and hold at FF only.
 - The hand-off targets need the routed layout, so CI runs none of them.
 
