@@ -569,9 +569,94 @@ trial-picture: $(TRIAL)/trial_top.png
 
 trial-global: $(TRIAL)/4_global.odb
 trial-layout: $(TRIAL_OUTPUTS) $(TRIAL)/straps.txt $(TRIAL)/trial_top.png
-trial: trial-layout
+trial: trial-layout trial-timing
 
 .PHONY: trial trial-layout trial-global trial-picture test-trial-straps
+
+# TRIAL TOP: TIMING
+# The trial top timed twice, with its instances as the hand-off's timing models (hierarchical) and
+# as the block's netlist with its parasitics at each instance (flat), setup at SS and hold at FF, one
+# OpenSTA session each, and every check through a top port or an instance pin compared between the
+# two: make trial-timing, and make trial-timing GRADE=g1150
+TRIAL_TIMING := $(TRIAL)/timing
+TRIAL_TIMING_TOP := $(TRIAL)/cac_trial_top
+TRIAL_TIMING_SDC := $(foreach mode,$(HANDOFF_MODES),$(TRIAL_TIMING_TOP)_$(mode).sdc)
+
+# The hand-off views are read, never made here: their content is stamped, the block's netlist,
+# parasitics, constraints and cell copies together and each timing model on its own.
+TRIAL_TIMING_STAMP := trial_timing_$(subst /,_,$(TRIAL))
+STAMP_$(TRIAL_TIMING_STAMP)_block = $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).max.spef $(HANDOFF)/$(TOP).min.spef \
+	$(HANDOFF_SDC) $(HANDOFF)/clock_arrivals.txt $(HANDOFF_SEQ)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval STAMP_$(TRIAL_TIMING_STAMP)_$(mode)_$(corner) = $(HANDOFF)/$(TOP)_$(mode)_$(corner).lib)))
+TRIAL_TIMING_BLOCK := $(call stamp,$(TRIAL_TIMING_STAMP)_block)
+
+# The top's constraints of both modes, from the grade's hand-off constraints
+$(TRIAL_TIMING_SDC) &: trial/top_sdc.py $(DESIGN) $(TRIAL_TIMING_BLOCK) $(TRIAL_TIMING_TOP).v
+	python3 trial/top_sdc.py --design $(DESIGN) --handoff $(HANDOFF) --netlist $(TRIAL_TIMING_TOP).v --out $(@D)
+
+# $(call trial_timing_sta,VIEW,MODE_CORNER,OUT): make build/trial/timing/flat_func_ss.tsv
+trial_timing_sta = VIEW=$(1) CORNER=$(call handoff_corner,$(2)) OUT=$(3) LATENCY_OUT=$(basename $(3))_latency.tsv \
+	TOP_NETLIST=$(TRIAL_TIMING_TOP).v TOP_SPEF=$(TRIAL_TIMING_TOP).spef SDC=$(TRIAL_TIMING_TOP)_$(call handoff_mode,$(2)).sdc \
+	BLOCK_NETLIST=$(HANDOFF)/$(TOP).v BLOCK_SPEF=$(call handoff_spef,$(call handoff_corner,$(2))) \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit trial/sta_top.tcl > $(basename $(3)).log 2>&1 \
+	|| { tail -3 $(basename $(3)).log; exit 1; }
+trial_timing_tables = $(foreach corner,$(HANDOFF_CORNERS),$(TRIAL_TIMING)/$(1)_$(2)_$(corner).tsv)
+trial_timing_latency = $(foreach view,hierarchical flat,$(foreach corner,$(HANDOFF_CORNERS),\
+	$(TRIAL_TIMING)/$(view)_$(1)_$(corner)_latency.tsv))
+
+$(TRIAL_TIMING)/flat_%.tsv: export LIBERTY_FILES = $(call handoff_libraries,$(call handoff_upper,$(call handoff_corner,$*)))
+$(TRIAL_TIMING)/flat_%.tsv: trial/sta_top.tcl $(TRIAL_TIMING_SDC) $(TRIAL_TIMING_TOP).v $(TRIAL_TIMING_TOP).spef \
+		$(TRIAL_TIMING_BLOCK)
+	mkdir -p $(@D)
+	$(call trial_timing_sta,flat,$*,$@)
+
+$(TRIAL_TIMING)/hierarchical_%.tsv: export LIBERTY_FILES = $(HANDOFF)/$(TOP)_$*.lib \
+	$(call handoff_libraries,$(call handoff_upper,$(call handoff_corner,$*)))
+$(TRIAL_TIMING)/hierarchical_%.tsv: trial/sta_top.tcl $(TRIAL_TIMING_SDC) $(TRIAL_TIMING_TOP).v $(TRIAL_TIMING_TOP).spef \
+		$(call stamp,$(TRIAL_TIMING_STAMP)_%) $(TRIAL_TIMING_BLOCK)
+	mkdir -p $(@D)
+	$(call trial_timing_sta,hierarchical,$*,$@)
+
+$(TRIAL_TIMING)/%_latency.tsv: $(TRIAL_TIMING)/%.tsv
+	test -f $@
+
+# A mode is timed hierarchically only on timing models that the hand-off has written; without them
+# its comparison fails and says so.
+trial_timing_models = $(wildcard $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(1)_$(corner).lib))
+define trial_timing_compare
+$(TRIAL_TIMING)/compare_$(1).txt: trial/compare.py $(call trial_timing_tables,flat,$(1)) \
+		$(if $(call trial_timing_models,$(1)),$(call trial_timing_tables,hierarchical,$(1)) $(call trial_timing_latency,$(1)))
+	python3 trial/compare.py --mode $(1) --grade $(or $(GRADE),default) --flat $(call trial_timing_tables,flat,$(1)) \
+		$(if $(call trial_timing_models,$(1)),--hierarchical $(call trial_timing_tables,hierarchical,$(1)) \
+		--latency $(call trial_timing_latency,$(1)),--not-run "no $(1) timing models in $(HANDOFF)") \
+		--out $$(basename $$@).table 2>&1 | tee $$(basename $$@).log
+	mv $$(basename $$@).log $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call trial_timing_compare,$(mode))))
+
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(foreach view,hierarchical flat,$(call trial_timing_tables,$(view),$(mode)))) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call stamp,$(TRIAL_TIMING_STAMP)_$(mode)_$(corner))))
+
+trial-timing: $(foreach mode,$(HANDOFF_MODES),$(TRIAL_TIMING)/compare_$(mode).txt)
+
+# The comparison must refuse tables with one check moved by 5 ps and one check gone.
+TRIAL_TIMING_TEST := $(TRIAL)/timing_test
+test-trial-timing: trial/break_table.py trial/compare.py tests/cases/trial_timing_wrong.txt \
+		$(foreach view,hierarchical flat,$(call trial_timing_tables,$(view),func))
+	rm -rf $(TRIAL_TIMING_TEST) && mkdir -p $(TRIAL_TIMING_TEST)
+	python3 trial/break_table.py tests/cases/trial_timing_wrong.txt $(TRIAL_TIMING) $(TRIAL_TIMING_TEST)
+	! python3 trial/compare.py --mode func --grade $(or $(GRADE),default) \
+		--hierarchical $(subst $(TRIAL_TIMING)/,$(TRIAL_TIMING_TEST)/,$(call trial_timing_tables,hierarchical,func)) \
+		--flat $(subst $(TRIAL_TIMING)/,$(TRIAL_TIMING_TEST)/,$(call trial_timing_tables,flat,func)) \
+		--out $(TRIAL_TIMING_TEST)/compare_func.table 2>&1 | tee $(TRIAL_TIMING_TEST)/compare_func.log
+	grep -q '^trial timing func $(or $(GRADE),default): FAIL 2 checks' $(TRIAL_TIMING_TEST)/compare_func.log
+	grep -q '^  p1/cfg_sdi hold slack' $(TRIAL_TIMING_TEST)/compare_func.log
+	grep -q '^  p2_m_axis_tready is missing from the hierarchical setup table' $(TRIAL_TIMING_TEST)/compare_func.log
+
+test-trial: test-trial-straps test-trial-timing
+
+.PHONY: trial-timing test-trial-timing test-trial
 
 # SIGN-OFF
 # Each partial run gets its own folder, since a run empties the folder it writes.

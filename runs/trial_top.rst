@@ -5,9 +5,10 @@ The trial top ``cac_trial_top`` holds three instances of the block, ``p0``,
 ``p1`` and ``p2``, stacked north to south, each in R0 so that the stream
 enters on the west and leaves on the east. It is the project's own test of
 the hand-off views and not a product level. It is built from the abstract
-(``lionfish_cac.lef``) for layout and the block's functional timing models
-for the clock report, by ``make trial-layout`` into ``build/trial`` (and
-``make trial-layout GRADE=g1150`` into ``build/g1150/trial``).
+(``lionfish_cac.lef``) for layout and the block's timing models for timing,
+by ``make trial`` into ``build/trial`` (and ``make trial GRADE=g1150`` into
+``build/g1150/trial``): ``make trial-layout`` lays it out and ``make
+trial-timing`` times it.
 
 The abstract read here is the chip's abstract of both grades (the same file,
 MD5 ``ac13fe24``), whose obstructions leave each signal pin and each M9
@@ -300,6 +301,276 @@ the same for ``GRADE=g1150``             9.2 s and 11.8 s, 20.8 s
 The machine was shared with other runs, and earlier runs of the same
 targets took about two thirds of these times.
 
+Timing
+------
+
+We time the trial top twice in OpenSTA with the same top netlist, the same
+top parasitics, the same constraints and the same cell libraries (the
+hand-off's clock-gate copies in place of the kit's SEQ libraries):
+
+- hierarchical, with each instance as the hand-off's timing model of the
+  mode and corner (``lionfish_cac_func_ss.lib`` and so on);
+- flat, with each instance as the block's final netlist
+  (``lionfish_cac.v``) and the block's own extraction read at the
+  instance's path (``read_spef -path p0 lionfish_cac.max.spef``, the min
+  file at FF).
+
+Setup is timed at SS and hold at FF, one corner a session on 4 threads. For
+every top port and every instance pin that the top connects (950 in all,
+without the clocks) we take the worst slack of the paths from, to or
+through it. The two analyses must agree within 2 ps on each check, and no
+check may be timed in one of them alone. ``make trial-timing`` runs both
+modes of a grade into ``build/trial/timing`` (with ``GRADE=g1150`` into
+``build/g1150/trial/timing``) and fails on any miss, and ``make trial``
+now runs it after the layout.
+
+Constraints
+~~~~~~~~~~~
+
+``trial/top_sdc.py`` writes ``cac_trial_top_func.sdc`` and
+``cac_trial_top_shift.sdc`` beside the trial's netlist from the grade's
+hand-off constraints, the mean clock arrivals that those were built on, the
+grade's design description (clk's period) and the top netlist. It stops on
+any line of the hand-off constraints that it does not know, so a new kind of
+constraint there must be carried over by hand.
+
+=========================  ==========================================================
+item                       in the top
+=========================  ==========================================================
+clocks                     ``p0_clk``, ``p1_clk``, ``p2_clk`` at the grade's period in
+                           func and 10 ns in shift, ``cfg_clk`` at 10 ns, all
+                           propagated, the pipes' clocks asynchronous to each other
+uncertainty, derates       the block's (28 and 8 ps, 5% on cells and nets, 10% on the
+                           register files), once on every cell and net
+``scan_en``                0 in func and 1 in shift, at the top port
+stream and ring ports      the block's budgets against its clock pin, each pipe's on
+                           its own clock
+resets, func scan ports    the whole period from the mean clock arrival, with the clock
+                           latency counted, and no hold check
+crossings                  the block's ``cfg_clk`` to ``clk`` bounds and false holds,
+                           once for each pipe's clock
+port driver and load       the block's (``BUFx2_ASAP7_75t_L``, 4 fF)
+=========================  ==========================================================
+
+The budgets count from the block's clock pin as the top's tree delivers it.
+We name the output of the top's buffer beside the instance's clock pin as
+``-reference_pin``, because that pin is a leaf in both analyses. The
+instance pin itself is hierarchical in the flat netlist, and a register near
+the mean exists only there. ``cfg_sdi``, ``cfg_load`` and ``cfg_rst_n``
+count from ``p0``'s ``cfg_clk`` pin, the head of the ring, and ``cfg_sdo``
+from ``p2``'s.
+
+The block bounds its resets and, in func, its scan ports with ``set_max_delay
+-ignore_clock_latency``, which reads about one insertion delay apart between
+a model and flat timing (``rst_n`` 797.4 ps flat against 1008.4 ps through the
+model on the block). The top times them with input and output delays
+instead, so that the latency is counted alike in both.
+
+The timing models carry the block's derate in their setup and hold tables and
+none in their clock-to-output tables, so the top's global derate on the model
+cell's delay arcs times an instance as the flat netlist is timed. No derate is
+set on the model cell itself or on checks.
+
+Results
+~~~~~~~
+
+Run: ``make trial-timing`` and ``make trial-timing GRADE=g1150`` with the
+scripts of this record on the trial layout of ``f20abd4`` (netlist
+``669bb247``, SPEF ``89740ee0``, the same files on both grades) and the
+grades' hand-off views of ``8c13048`` (functional models ``d323c701`` and
+``b3beab2d``, shift models ``a0ea91b0`` and ``272ea459`` at 1.06 GHz;
+``bac2b4bc``, ``065a8985``, ``fdc7a9b8`` and ``f0edcdb5`` at 1.15 GHz), with
+``-o`` on the trial's netlist and SPEF::
+
+    trial timing func default: PASS 1690 checks within 2 ps (largest 0.44 ps), 210 untimed in both, of 1900
+    trial timing shift default: PASS 1786 checks within 2 ps (largest 0.44 ps), 114 untimed in both, of 1900
+    trial timing func g1150: PASS 1690 checks within 2 ps (largest 0.45 ps), 210 untimed in both, of 1900
+    trial timing shift g1150: PASS 1786 checks within 2 ps (largest 0.45 ps), 114 untimed in both, of 1900
+
+Worst slack of each group in ps, and the largest difference, hierarchical
+less flat, over the checks timed in both:
+
+1.06 GHz, func:
+
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+group            checks  setup hier.  setup flat  diff.  hold hier.  hold flat  diff.
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+stream p0        520     14.8         14.9        -0.36  25.1        25.1       -0.13
+stream p1        520     14.5         14.7        -0.35  24.9        24.9       -0.13
+stream p2        520     17.1         17.3        -0.35  26.5        26.4       -0.13
+resets           10      639.5        639.5       -0.13  -           -          -
+scan ports       96      455.3        455.5       -0.28  -           -          -
+ring links       8       9203.4       9203.8      -0.44  258.0       257.9      +0.04
+top to instance  12      3900.1       3900.3      -0.22  28.2        28.1       +0.13
+instance to top  4       4407.6       4407.7      -0.17  252.2       252.3      -0.11
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+
+1.06 GHz, shift:
+
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+group            checks  setup hier.  setup flat  diff.  hold hier.  hold flat  diff.
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+stream p0        520     4495.8       4495.9      -0.36  25.1        25.1       -0.13
+stream p1        520     4495.5       4495.7      -0.36  24.9        24.9       -0.13
+stream p2        520     4498.1       4498.3      -0.35  26.5        26.4       -0.13
+resets           10      9334.0       9334.0      -0.14  -           -          -
+scan ports       192     4512.3       4512.5      -0.28  22.7        22.7       -0.22
+ring links       8       9203.4       9203.8      -0.44  258.0       257.9      +0.04
+top to instance  12      3900.1       3900.3      -0.22  28.2        28.1       +0.13
+instance to top  4       4407.6       4407.7      -0.17  252.2       252.3      -0.11
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+
+1.15 GHz, func:
+
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+group            checks  setup hier.  setup flat  diff.  hold hier.  hold flat  diff.
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+stream p0        520     -7.7         -7.5        -0.36  26.5        26.5       -0.14
+stream p1        520     -7.9         -7.8        -0.36  26.4        26.4       -0.14
+stream p2        520     -5.3         -5.2        -0.35  27.9        27.9       -0.14
+resets           10      652.1        652.1       -0.06  -           -          -
+scan ports       96      434.8        434.8       -0.37  -           -          -
+ring links       8       9159.1       9159.6      -0.45  284.2       284.2      -0.09
+top to instance  12      3739.5       3739.6      -0.21  42.5        42.3       +0.15
+instance to top  4       4386.7       4386.9      -0.22  263.2       263.3      -0.04
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+
+1.15 GHz, shift:
+
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+group            checks  setup hier.  setup flat  diff.  hold hier.  hold flat  diff.
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+stream p0        520     4546.4       4546.5      -0.36  26.5        26.5       -0.14
+stream p1        520     4546.1       4546.2      -0.36  26.4        26.4       -0.14
+stream p2        520     4548.7       4548.8      -0.35  27.9        27.9       -0.14
+resets           10      9313.4       9313.4      -0.06  -           -          -
+scan ports       192     4564.8       4564.8      -0.37  18.4        18.4       -0.16
+ring links       8       9159.1       9159.6      -0.45  284.2       284.2      -0.09
+top to instance  12      3739.5       3739.6      -0.21  42.5        42.3       +0.15
+instance to top  4       4386.7       4386.9      -0.22  263.2       263.3      -0.04
+===============  ======  ===========  ==========  =====  ==========  =========  =====
+
+A stream group holds the pipe's 138 top ports and 138 instance pins. The
+resets are ``pN_rst_n``, ``cfg_rst_n`` and the instances' reset pins. The
+scan ports include ``scan_en``, which is constant and untimed in both
+analyses. The ring links are ``p0/cfg_sdo``, ``p1/cfg_sdi``, ``p1/cfg_sdo``
+and ``p2/cfg_sdi``, top to instance is ``cfg_sdi``, ``cfg_load`` and their
+instance pins, and instance to top is ``p2/cfg_sdo`` and ``cfg_sdo``. The
+untimed checks are the same in both analyses: the holds of the resets and,
+in func, of the scan ports, the unread ``s_axis_tdata[63:60]`` and
+``m_axis_tdata[63:60]`` of each pipe, and ``scan_en``. Every setup check
+reads 0.03 to 0.45 ps lower through the models than in flat timing, and
+every hold check within 0.22 ps either way.
+
+``make test-trial-timing`` moves the hold of ``p1/cfg_sdi`` by 5 ps in a
+copy of the flat FF table and drops ``p2_m_axis_tready`` from a copy of the
+hierarchical SS table (``tests/cases/trial_timing_wrong.txt``), and the
+comparison refuses them on both grades::
+
+    trial timing func default: FAIL 2 checks differ beyond 2 ps or are missing
+      p1/cfg_sdi hold slack 265.68 ps hierarchical, 260.64 ps flat
+      p2_m_axis_tready is missing from the hierarchical setup table
+
+East ports
+~~~~~~~~~~
+
+``m_axis_tready`` is the block's tightest port. In the trial it comes from
+the top's east port across the corridor to the ``BUFx2`` beside the pin.
+Setup at SS, worst of the hierarchical and flat figures, in ps:
+
+===========  ===============  ========  ========  ========
+grade        block's own      ``p0``    ``p1``    ``p2``
+===========  ===============  ========  ========  ========
+1.06 GHz     +49.1            +14.8     +14.5     +17.1
+1.15 GHz     +26.7            -7.7      -7.9      -5.3
+===========  ===============  ========  ========  ========
+
+At 870 ps the port fails by up to 7.9 ps. The trial spends about 34 ps of
+the block's figure on ``p1`` at 943 ps, read from the flat path: 21.5 ps in
+the buffer beside the pin, 2.0 ps on the port's wire, and 7.5 ps because the
+budget counts from the late arrival at the reference pin (57.2 ps) while the
+capturing register's clock takes the early one (49.7 ps) through the same
+top buffers, with no reconvergence credit for an input delay's reference
+pin. The rest is the slower edge at the block's pin. The block's budget of
+424 ps is given to the top port unchanged, so none of it is left for the
+top's own buffer. The hold of the port is +34.3 ps at 1.06 GHz and +45.7 ps
+at 1.15 GHz at worst.
+
+Clocks
+~~~~~~
+
+Rising arrival at the top's buffer beside each instance clock pin, from the
+top's clock port driven by ``BUFx2_ASAP7_75t_L``, with the derates, in ps.
+The layout's clock report times the same tree without a driver and without
+derates, so its figures are lower. Both grades give the same figures within
+0.1 ps, and the 1.06 GHz ones follow:
+
+===============  ===============  ===============  ===============  ===============
+clock pin        SS late, hier.   SS late, flat    FF early, hier.  FF early, flat
+===============  ===============  ===============  ===============  ===============
+``p0/clk``       54.46            54.30            24.98            24.85
+``p1/clk``       57.34            57.18            26.31            26.19
+``p2/clk``       27.35            27.19            12.78            12.64
+``p0/cfg_clk``   291.02           290.86           144.20           144.07
+``p1/cfg_clk``   274.41           274.25           135.91           135.78
+``p2/cfg_clk``   271.12           270.96           134.42           134.29
+===============  ===============  ===============  ===============  ===============
+
+The ``cfg_clk`` pins lie within 19.9 ps of each other late at SS and
+9.8 ps early at FF in both analyses, ``p0`` latest. Each arrival through
+a model is 0.13 to 0.16 ps later than in flat timing, from the model's pin
+load against the block's own clock net. On
+the ring, ``p0`` launches into ``p1`` and ``p1`` into ``p2``, so the skew
+delays each launch against its capture and helps hold. The ring links hold
+by a wide margin, since each crosses the corridor through a ``BUFx4``, three
+repeaters and the ``BUFx2`` beside the next pin:
+
+===========  ======================  ======================
+link         hold at FF, 1.06 GHz    hold at FF, 1.15 GHz
+===========  ======================  ======================
+p0 to p1     +265.7                  +291.9
+p1 to p2     +258.0                  +284.2
+===========  ======================  ======================
+
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sessions were first developed on a throw-away top netlist of the same
+conventions with a hand-made top SPEF, while the layout was being built.
+
+The block's port check reads its SPEF before and after the constraints.
+Read that way with ``-path``, every wire inside the instances came out twice
+as heavy (the first buffer on ``cfg_load``'s path loaded by 43.5 fF
+against 22.3 fF in the block alone), and flat slacks fell 100 to 240 ps
+under the hierarchical ones. A second ``read_spef -path`` on the same
+instance adds to the networks that the first made. The top-level second read
+of the block's check does not.
+
+Read once, but with the top's SPEF after the blocks', the nets that cross an
+instance boundary kept only one part: 474 drivers were partly annotated in
+flat timing, the clock pins' arrival was 3.7 ps early, and stream ports were
+up to 11.4 ps apart. Read before the blocks', the top's network is joined by
+each block's part at the instance pin. The sessions now read the
+constraints, then the top's SPEF, then each instance's, each once, and no
+driver is partly annotated.
+
+A pin's slack property left out the clock reconvergence credit inside a flat
+instance: the ring links read 4.1 ps apart in setup (4.49 ps of credit) and
+2.3 ps in hold. It also read 0.00 ps on ``scan_en``, which case analysis
+holds constant. The sessions now take the worst path from, to or through
+each port and pin, which agrees within 0.45 ps and finds no path on
+``scan_en``.
+
+An earlier form of the Makefile section depended on the hand-off views
+directly. A run at 1.15 GHz, started when the grade's new shift models had
+just been written, found the router's abstract older than its script and
+made the grade's abstract, netlists, parasitics and shift models again. Each
+came out byte for byte as before (MD5 of the SPEF ``594f3480``, of the shift
+models ``fdc7a9b8`` and ``f0edcdb5``), and no layout was touched. An earlier
+run at 1.06 GHz had made five of the grade's SEQ copies again in the same
+way, equal to the hand-off's own. The section now stamps the content of the
+views it reads and never makes them, as the layout section does.
+
 What went unchecked
 -------------------
 
@@ -315,3 +586,23 @@ What went unchecked
 - The channel and west strip sizes are the least on their grids that hold
   the buffers. Sizes between grid steps, with rows cut off the block's
   edges, were not tried.
+- Only the checks through the top's ports and the instances' pins are
+  compared. Paths inside an instance appear in flat timing alone and are
+  the block's own sign-off.
+- The reference pin's late and early arrivals get no reconvergence credit
+  against the capturing clock, which costs each stream input 7 to 8 ps. A
+  chip whose launching register shares the tree would get it back. It was
+  not measured how another timer treats it.
+- The budgets of the resets and of the scan ports in func (the whole
+  period from the mean arrival) are ours, and the interface gives none.
+- ``cfg_load`` and ``cfg_rst_n`` count from ``p0``'s clock pin although
+  they reach all three instances, so their checks at ``p1`` and ``p2``
+  include the ``cfg_clk`` skew.
+- The top has one extraction, read at both corners, and the block's minimum
+  RC file is its maximum one. Setup at FF and hold at SS were not timed.
+- In flat timing 2,622 drivers have no parasitics, all of them outputs
+  that drive nothing (812 spare cell outputs, 26 full-adder outputs and
+  36 register file outputs in each instance). The hierarchical sessions
+  have none.
+- The east ports' miss at 870 ps is reported, not mended. The trial's port
+  budgets are the block's, and a chip would give the top its own.
