@@ -718,7 +718,7 @@ ci: cases grade-files test-grade-period function place check-floorplan test-chec
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
-		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST)
+		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST) $(TRIAL)
 
 .PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
 	test-check-floorplan-spares check-floorplan-ports test-check-floorplan-ports test-pdn-stacks equivalence-placed \
