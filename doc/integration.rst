@@ -23,8 +23,10 @@ Views
 ``make handoff`` builds the views from the final database into
 ``build/handoff``, and ``make handoff GRADE=g1150`` those of the 1.15 GHz
 grade into ``build/g1150/handoff``, with the constraints and models at
-870 ps. Each grade's timing models agree with flat timing of its layout
-within 0.46 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz). They
+870 ps. Each grade's functional models agree with flat timing of its layout
+within 0.46 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz), and
+its shift models within 0.51 ps and 0.60 ps (run record "Hand-off
+shift-mode models"). They
 are written, like sign-off's timing, without the router timer's speed-up of
 gates whose inputs switch together, which lowered the early delays of the
 gates read by 3.1 to 3.6 ps (run record "Speed grade 1.15 GHz"). The run record "Hand-off
@@ -42,6 +44,8 @@ constraints                     ``lionfish_cac_func.sdc``,
                                 ``lionfish_cac_shift.sdc``
 timing models, functional mode  ``lionfish_cac_func_ss.lib``,
                                 ``lionfish_cac_func_ff.lib``
+timing models, shift mode       ``lionfish_cac_shift_ss.lib``,
+                                ``lionfish_cac_shift_ff.lib``
 ==============================  =============================================
 
 - The register file cells are empty in the GDS, because the kit has no
@@ -51,9 +55,19 @@ timing models, functional mode  ``lionfish_cac_func_ss.lib``,
   density is the chip's.
 - The platform has one RC model for extraction, so the max and min SPEF are
   the same extraction. Hold at FF was signed off on it.
-- There is no shift-mode model. Shift timing at the chip is flat, with the
-  shift constraints, because the model writer times the scan flops' data
-  pins in shift mode where flat timing does not.
+- The shift models have both clocks at 10 ns and ``scan_en`` held high.
+  They and the functional models are checked in OpenSTA with copies of the
+  kit's clock gate views whose conditional fall arc has no condition (see
+  "Not in the block, and not checked"), and a chip that times the block
+  through them must read the cells the same way.
+- ``make check-handoff-pg`` compares ``lionfish_cac.pg.v`` with the final
+  netlist: the same instances, cells and signal connections, and VDD and
+  VSS on the nets of those names at every cell and register file (362,317
+  instances at 1.06 GHz, 361,450 at 1.15 GHz, fill and taps included).
+- The abstract obstructs M1 to M9 over the die except one routing pitch
+  around each pin and M9 strap, and its obstructions on M4, M5 and M9 are
+  spaced as minimum-width metal (run record "Hand-off abstract and power
+  netlist").
 
 Placement
 ---------
@@ -74,18 +88,72 @@ top        M9       ``VDD`` and ``VSS``, 12 vertical straps each,        2
                     1.6 um wide, over the full height
 =========  =======  ===================================================  ======
 
-- The demosaic stage abuts the west edge and the output consumer the east
-  edge. The stream budgets below assume that.
+- The demosaic stage abuts the west edge, with only a strip for the buffers
+  at the pins between, and the stream budgets below assume that. On the east
+  side the ring corridor lies between the block and the output consumer,
+  and the top's wire and buffers there count against the east ports'
+  budgets (see "Three instances").
 - The block draws on every layer from M1 to M9. The abstract blocks M1 to M9
-  over the whole die, pins included, so the chip routes nothing across the
-  block and its router must reach each M4 or M5 pin on the pin's layer from
-  outside the edge.
+  over the whole die but for one routing pitch around each pin, so the chip
+  routes nothing across the block and its router reaches each M4 or M5 pin
+  on the pin's layer from outside the edge.
 - The supply straps end 2.15 um inside the north and south edges. The chip
-  joins VDD and VSS from above the M9 straps.
+  joins VDD and VSS from above the M9 straps, on the Pad layer through V9.
+  In the trial top, 4 um Pad straps at a 16 um pitch east to west took 7 or
+  8 V9 arrays on every strap of each instance, and the router's power-grid
+  check passed (run record "Trial top").
 - The core lies 2.16 um inside the die on every side, and the block's rows
   end there, so the chip's cells may abut the die edge.
-- The three instances need no spacing between them. They share no signal,
-  and each has its own clock and reset pins.
+- The three instances need channels between them and a corridor on the
+  east side of the stack, because the settings ring and its fan-out run
+  from one instance's north edge to the next one's around the instance
+  between them. See "Three instances" below.
+
+Three instances
+---------------
+
+The chip places three instances, one per pipe, stacked north to south in
+R0. We built that stack as a trial top from the views alone (``make trial``,
+run record "Trial top"), and these are its figures. The chip's own floorplan
+may differ, but not below these sizes.
+
+======================  =======  ================================================
+space                   um       holds
+======================  =======  ================================================
+channel between two     2.70     one row of the top's cells for the buffers of the
+instances                        upper instance's 19 south pins and the lower
+                                 one's 5 north pins
+ring corridor, east     1.89     the ring links, the ring's fan-out and an M5
+                                 supply pair 1.1 um clear of the blocks
+west strip              0.864    one row of input buffers beside the west pins
+======================  =======  ================================================
+
+- ``cfg_sdi`` and ``cfg_sdo`` are both on the north edge, so a ring link
+  from one instance to the next runs around the instance between them, about
+  300 um through the corridor. ``cfg_clk``, ``cfg_rst_n`` and ``cfg_load``
+  reach the lower instances the same way. The trial chains the ring from
+  the top's ``cfg_sdi`` through ``p0``, ``p1`` and ``p2`` to the top's
+  ``cfg_sdo``.
+- The top drives every input of an instance from a ``BUFx2_ASAP7_75t_L``
+  beside the pin and loads every output with a buffer beside the pin (the
+  trial used ``BUFx4_ASAP7_75t_L``, whose input loads the pin as a BUFx2
+  does). These are the conditions under which the timing models were
+  checked. An unbuffered pin with a long wire on it is outside them.
+- The top's ``cfg_clk`` tree in the trial delivered the three pins within
+  19.9 ps late at SS and 9.8 ps early at FF, ``p0`` latest, so that each
+  ring link launches later than it captures. The links then hold at FF by
+  +258.0 ps or more (1.06 GHz) and +284.2 ps (1.15 GHz). A tree that
+  reverses the order must keep the skew well inside that.
+
+A stream input's 424 ps budget counts at the block's pin, driven by a BUFx2.
+A top that puts its own buffer beside the pin spends part of it: in the
+trial the buffer, its wire and the slower edge at the pin took about 27 ps
+of ``m_axis_tready``'s slack, and a top port budgeted with the unchanged
+424 ps read +14.8 ps at 943 ps and -7.9 ps at 870 ps, against +49.1 ps and
++26.7 ps at the block's pin. Another 7.5 ps of that came from the trial's
+way of counting the budget from its own clock buffer's late arrival. The
+chip must deliver ``m_axis_tready`` to the input of its buffer early by
+the buffer's delay, or give the block's pin the full budget.
 
 Clocks
 ------
@@ -367,8 +435,17 @@ Not in the block, and not checked
   unconditioned clock arc when ``scan_en`` is 1, and leaves every register
   behind a gate unclocked in shift mode (all but 12 of the 7,039 ``clk``
   registers and 872 of the 1,804 ``cfg_clk`` registers). Chip timing of
-  shift mode in OpenSTA must read the views without the condition on the
-  gates' fall arc, as the block's hand-off check and sign-off do.
+  shift mode in OpenSTA, flat or through the shift models, must read the
+  views without the condition on the gates' fall arc, as the block's
+  hand-off check, the trial top and sign-off do. ``make handoff`` writes
+  such copies of the six SEQ libraries into ``build/handoff/liberty``
+  (``flow/handoff_liberty.py``).
+- A top that times the resets and scan ports through the models must time
+  them against their clocks with the clock latency counted (input and
+  output delays), not with ``set_max_delay -ignore_clock_latency``, which
+  reads about one insertion delay apart between a model and flat timing.
+  The models have no hold arcs on ``rst_n`` and ``cfg_rst_n``, nor on
+  ``scan_in`` in functional mode, so those holds stay false paths.
 - LVS traced the GDS's metal and vias to every pin. No device was
   extracted, because ASAP7 has no LVS deck.
 - Crosstalk and signal integrity were not analysed. Electromigration was
