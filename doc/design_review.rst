@@ -497,3 +497,84 @@ project before the work, and five serious faults were found.
        port table: -22.5 ps on 1.3 at 870 ps, +29.3 ps on the grade's
        global routes, +27.7 ps at sign-off (run record "Speed grade
        1.15 GHz")
+
+Release 1.5
+-----------
+
+Release 1.5 completes the hand-off of both grades and tries it in a trial
+top, with neither grade's layout changed. Its plan was read against the
+released integration notes and hand-off record before the work, and five
+serious faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - ``cfg_sdi`` and ``cfg_sdo`` are both on the north edge and the
+       abstract blocks the whole die, so a ring link from ``p0`` to ``p1``
+       runs around ``p0`` (about 300 um). With the stream pins at the
+       stack's west and east edges and no side space, a router cannot reach
+       ``p1``'s and ``p2``'s ring pins nor bring them ``cfg_clk``,
+       ``cfg_rst_n`` and ``cfg_load``.
+     - high
+     - A ring corridor on the stack's east side carries the ring links and
+       the fan-out with repeaters, the west edge stays abutted, and the
+       corridor's wire counts against the east ports' budgets. The notes
+       give the corridor and drop "no spacing".
+     - ``make trial``: routed with no violation at a 1.89 um corridor and
+       2.70 um channels; ``m_axis_tready`` at the top's east ports +14.8 ps
+       at 943 ps and -7.9 ps at 870 ps (run record "Trial top")
+   * - I2
+     - The abstract covered each used layer with one die-sized
+       obstruction, its own pins included, so no router finds an access
+       point on an M4 or M5 pin and a V9 via lands on obstructed M9.
+     - high
+     - The chip's abstract opens each obstruction around every pin and
+       strap by one routing pitch of its layer and spaces the opened
+       obstructions as minimum-width metal. ``make check-handoff-lef``
+       refuses a pin under or within a pitch of an obstruction of its
+       layer.
+     - ``make test-handoff-lef``: the router's abstract refused on all 186
+       pin shapes; the trial's route reaches all 486 block pins with no
+       violation (run records "Hand-off abstract and power netlist" and
+       "Trial top")
+   * - I3
+     - Bounds with ``set_max_delay -ignore_clock_latency`` read one
+       insertion delay apart between a model and flat timing (``rst_n``
+       797.4 against 1008.4 ps), so a top that bounds its resets and scan
+       ports that way misses 2 ps by 131 to 254 ps.
+     - high
+     - The trial's constraints time the resets and scan ports against
+       their clocks with the latency counted, and those groups keep the
+       2 ps.
+     - ``make trial-timing`` on both grades: resets within 0.14 ps and
+       scan ports within 0.37 ps in both modes (run record "Trial top")
+   * - I4
+     - The models were checked with a ``BUFx2`` on each input and 4 fF on
+       each output. An unbuffered ring link of about 250 um loads
+       ``cfg_sdo`` with about 43 fF and slows ``cfg_sdi``, outside those
+       conditions.
+     - high
+     - The trial drives every instance input from a ``BUFx2`` beside its
+       pin and loads every output with a buffer beside its pin, and the
+       notes give these as the models' conditions.
+     - ``make trial-timing``: ring links within 0.45 ps, every pin buffer
+       within 0.58 um of its pin (run record "Trial top")
+   * - I5
+     - With the kit's clock gate views OpenSTA leaves all but 12 of the
+       7,039 ``clk`` registers unclocked in shift mode, so the chains'
+       ``scan_out`` checks would appear in a model and not in flat timing.
+     - high
+     - Both of the trial's analyses run in OpenSTA with the hand-off's
+       clock gate copies, and the notes give that setup. The shift models
+       are checked against flat shift timing read the same way.
+     - ``make check-handoff-model``: shift models within 0.51 ps and
+       0.60 ps, none in one timing only; ``make trial-timing`` shift mode,
+       1,786 checks within 0.45 ps on both grades (run records "Hand-off
+       shift-mode models" and "Trial top")
