@@ -58,3 +58,7 @@ eco_trial_g1150,274f89f,eco,23.7,0,9.7,,0,19784,,"metal-only ECO trial on the gr
 eco_trial_1_4,274f89f,eco,24.8,0,10.9,,0,19784,,"the same trial on the 1.06 GHz grade's layout with the ECO synthesis following the start's choices: whole ECO sign-off --record SIGNOFF PASS 29; only synth_cells changed in its rows (run record Release 1.4 runs)"
 release_1_4b,274f89f,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (53 min) and signoff --release (23 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.3's (run record Release 1.4 runs)"
 release_1_4b_g1150,274f89f,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from a clean clone: make signoff GRADE=g1150 (64 min) and signoff --release (17 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass at 870 ps; DEF, netlist and GDS equal the first cut's (run record Release 1.4 runs)"
+handoff_abstract_pg,cf36438,handoff,,,,,,19784,49820,"check-handoff-lef on the opened abstract (pins clear of their layer's obstructions by one pitch; the router's abstract refused on 186 shapes) and check-handoff-pg (362317 instances; 361450 on the 1.15 GHz grade), both grades PASS and each refuses its bad input (run record Hand-off abstract and power netlist)"
+handoff_shift_1_5,8c13048,handoff,,,,,,19784,49820,"make handoff and make test-handoff on both grades with shift-mode models: model shift PASS 298 checks within 0.51 ps (0.60 ps at 1.15 GHz), func within 0.46 and 0.41 ps; the wrong shift model refused (run record Hand-off shift-mode models)"
+trial_layout,f20abd4,route,,,,0,0,65722,559,"make trial-layout on both grades: three instances, 2.70 um channels, 1.89 um corridor, 0.864 um west strip; global route no overflow, 0 router violations (2749 with the abstract before its design-rule width); grid check passes, all 72 straps joined; cells are the top's buffers; area is the die (run record Trial top)"
+trial_timing,f212cc7,timing,,,,,,65722,559,"make trial-timing on both grades: hierarchical against flat within 0.44 ps (0.45 ps at 1.15 GHz) on 1690 func and 1786 shift checks, none in one analysis only; m_axis_tready -7.9 ps at 870 ps and +14.5 ps at 943 ps at the top's east ports (run record Trial top)"
