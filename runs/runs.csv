@@ -62,3 +62,5 @@ handoff_abstract_pg,cf36438,handoff,,,,,,19784,49820,"check-handoff-lef on the o
 handoff_shift_1_5,8c13048,handoff,,,,,,19784,49820,"make handoff and make test-handoff on both grades with shift-mode models: model shift PASS 298 checks within 0.51 ps (0.60 ps at 1.15 GHz), func within 0.46 and 0.41 ps; the wrong shift model refused (run record Hand-off shift-mode models)"
 trial_layout,f20abd4,route,,,,0,0,65722,559,"make trial-layout on both grades: three instances, 2.70 um channels, 1.89 um corridor, 0.864 um west strip; global route no overflow, 0 router violations (2749 with the abstract before its design-rule width); grid check passes, all 72 straps joined; cells are the top's buffers; area is the die (run record Trial top)"
 trial_timing,f212cc7,timing,,,,,,65722,559,"make trial-timing on both grades: hierarchical against flat within 0.44 ps (0.45 ps at 1.15 GHz) on 1690 func and 1786 shift checks, none in one analysis only; m_axis_tready -7.9 ps at 870 ps and +14.5 ps at 943 ps at the top's east ports (run record Trial top)"
+release_1_5,38fda4c,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (23 min) and signoff --release (12 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.4's; make handoff, test-handoff, trial and test-trial pass (run record Release 1.5 runs)"
+release_1_5_g1150,38fda4c,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from a second clean clone: make signoff GRADE=g1150 (24 min) and signoff --release (13 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass at 870 ps; DEF, netlist and GDS equal 1.4's; make handoff, test-handoff, trial and test-trial pass (run record Release 1.5 runs)"
