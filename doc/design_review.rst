@@ -528,7 +528,7 @@ serious faults were found.
        corridor's wire counts against the east ports' budgets. The notes
        give the corridor and drop "no spacing".
      - ``make trial``: routed with no violation at a 1.89 um corridor and
-       2.70 um channels; ``m_axis_tready`` at the top's east ports +14.8 ps
+       2.70 um channels; ``m_axis_tready`` at the top's east ports +14.5 ps
        at 943 ps and -7.9 ps at 870 ps (run record "Trial top")
    * - I2
      - The abstract covered each used layer with one die-sized

@@ -26,7 +26,8 @@ grade into ``build/g1150/handoff``, with the constraints and models at
 870 ps. Each grade's functional models agree with flat timing of its layout
 within 0.46 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz), and
 its shift models within 0.51 ps and 0.60 ps (run record "Hand-off
-shift-mode models"). They
+shift-mode models"; the release build made the same views, run record
+"Release 1.5 runs"). They
 are written, like sign-off's timing, without the router timer's speed-up of
 gates whose inputs switch together, which lowered the early delays of the
 gates read by 3.1 to 3.6 ps (run record "Speed grade 1.15 GHz"). The run record "Hand-off
@@ -149,7 +150,7 @@ A stream input's 424 ps budget counts at the block's pin, driven by a BUFx2.
 A top that puts its own buffer beside the pin spends part of it: in the
 trial the buffer, its wire and the slower edge at the pin took about 27 ps
 of ``m_axis_tready``'s slack, and a top port budgeted with the unchanged
-424 ps read +14.8 ps at 943 ps and -7.9 ps at 870 ps, against +49.1 ps and
+424 ps read +14.5 ps at 943 ps and -7.9 ps at 870 ps (``p1``, the worst), against +49.1 ps and
 +26.7 ps at the block's pin. Another 7.5 ps of that came from the trial's
 way of counting the budget from its own clock buffer's late arrival. The
 chip must deliver ``m_axis_tready`` to the input of its buffer early by

@@ -87,6 +87,105 @@ Weaknesses and misses
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
 
+Release 1.5
+-----------
+
+Release 1.5 is built from commit ``38fda4c``. It completes the hand-off
+with shift-mode timing models, a check of the power netlist and an
+abstract whose pins a router can reach, and tries the hand-off in a
+three-instance trial top. Neither grade's layout changes: both grades'
+final DEF, netlist and GDS are those of release 1.4 byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- ``make handoff`` (and ``GRADE=g1150``) also writes
+  ``lionfish_cac_shift_ss.lib`` and ``lionfish_cac_shift_ff.lib``, both
+  clocks at 10 ns and ``scan_en`` at 1, from the same layout and parasitics
+  as the functional models. The model check compares them with flat shift
+  timing: 298 port checks within 0.51 ps (1.06 GHz) and 0.60 ps (1.15 GHz),
+  and no check in one timing alone. An earlier shift model had been set
+  aside for 72 ports with checks that flat timing did not make; the model
+  was right, and the flat side had read the kit's clock-gate views, which
+  turn off a held-open gate's clock in shift mode (run record "Hand-off
+  shift-mode models").
+- The abstract's obstructions leave each signal pin and each M9 strap
+  clear by one routing pitch of its layer, keep the rest of the die
+  obstructed on M1 to M9, and carry the layer's minimum width as their
+  design-rule width on the opened layers. ``make check-handoff-lef`` now
+  refuses a pin under or beside an obstruction of its own layer, and
+  refuses the router's own abstract with 186 problems, one for each pin
+  shape (run record "Hand-off abstract and power netlist").
+- ``make check-handoff-pg`` compares ``lionfish_cac.pg.v`` with the final
+  netlist, instance by instance (362,317 instances at 1.06 GHz, 361,450 at
+  1.15 GHz), and checks every cell and register file for VDD and VSS on the
+  nets of those names. ``make test-handoff`` shows it refusing a register
+  file without VSS.
+- ``make trial`` builds the trial top ``cac_trial_top`` from the hand-off
+  views alone: three instances stacked north to south, channels of
+  2.70 um, a ring corridor of 1.89 um on the east side, a buffer beside
+  every instance pin, the settings ring chained from ``p0`` to ``p2``, and
+  the instances' M9 straps joined from Pad straps above through V9. It
+  routes with no violation, every one of the 72 straps has V9 vias of its
+  own net, and hierarchical and flat timing agree within 0.45 ps on every
+  check of every path group in both modes and both grades (run record
+  "Trial top").
+- The integration notes give the channel and corridor, the supply join,
+  the buffers at the pins, the ring's chaining and its hold at FF, the shift
+  models and the OpenSTA clock-gate setup that shift timing needs, and the
+  power netlist check. The claim that the instances need no spacing between
+  them is dropped, and the notes and the records agree on twelve M9 straps
+  per supply.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+From a clean checkout of the release commit with an empty ``build/`` and
+an empty HOME (run record "Release 1.5 runs"):
+
+- ``make signoff`` rebuilt the 1.06 GHz grade from the RTL to GDS in
+  23 minutes and ended ``SIGNOFF PASS lionfish_cac: 28 passed``, with the
+  sign-off record matched and every own check passing on the same netlist.
+  Its final DEF, netlist and GDS equal release 1.4's byte for byte
+  (``1a8da50e``, ``8bc4fe0b``, ``2c8977ff``).
+- ``make signoff GRADE=g1150``, in a second clone beside the first, rebuilt
+  the 1.15 GHz grade in 24 minutes and ended ``SIGNOFF PASS
+  lionfish_cac-g1150: 28 passed`` at 870 ps, with its record matched, every
+  goal met and every own check passing at 870 ps. Its final DEF, netlist
+  and GDS equal release 1.4's (``520b7194``, ``61b78e73``, ``386d0e65``).
+- ``signoff run signoff/lionfish_cac.toml --release`` ended ``SIGNOFF PASS
+  lionfish_cac: 28 passed`` in 12 minutes, and ``signoff run
+  signoff/lionfish_cac_g1150.toml --release`` ``SIGNOFF PASS
+  lionfish_cac-g1150: 28 passed`` in 13 minutes.
+- ``make handoff`` and ``make test-handoff`` passed on both grades: the
+  abstract's pins clear of its obstructions, the power netlist equal to the
+  final netlist with every supply pin joined, the functional models within
+  0.46 ps and 0.41 ps of flat timing and the shift models within 0.51 ps
+  and 0.60 ps, and each check refusing its wrong input.
+- ``make trial`` and ``make test-trial`` passed on both grades: the trial
+  top routed with no violation, all 72 M9 straps joined from Pad, and
+  hierarchical and flat timing within 0.45 ps on every check in both modes.
+- CI (``.ci/run`` on a clean clone with an empty HOME) passed on
+  ``38fda4c`` in 7 minutes. Commits after the release add run records and
+  documents and change neither the design nor the flow.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- In the trial top ``m_axis_tready`` has -7.9 ps of setup slack at 870 ps
+  and +14.5 ps at 943 ps at the top's east ports, against +26.7 ps and
+  +49.1 ps at the block's pin: the top's buffer beside the pin, its wire
+  and the slower edge take about 27 ps of the block's 424 ps budget, and
+  the trial's way of counting the budget from its own clock buffer another
+  7.5 ps. A chip that buffers the port must deliver it earlier by the
+  buffer's delay, or drive the pin without a buffer.
+- The trial was routed and timed but not merged: its DRC, LVS, IR drop and
+  antennas were not run, as those of the chip's top are the chip's.
+- The trial's constraints have no hold check on ``rst_n``, ``cfg_rst_n``
+  and, in func, on the scan ports, as the block's have none.
+- No TT views are handed off.
+- The weaknesses of 1.4 stand (below).
+
 Release 1.4
 -----------
 
