@@ -166,7 +166,8 @@ an empty HOME (run record "Release 1.5 runs"):
   top routed with no violation, all 72 M9 straps joined from Pad, and
   hierarchical and flat timing within 0.45 ps on every check in both modes.
 - CI (``.ci/run`` on a clean clone with an empty HOME) passed on
-  ``38fda4c`` in 7 minutes. Commits after the release add run records and
+  ``38fda4c`` in 7 minutes and on ``0363264``, the release's records, in 6
+  minutes. Commits after the release add run records and
   documents and change neither the design nor the flow.
 
 Weaknesses and misses

@@ -186,3 +186,10 @@ CI
 7 minutes 15 seconds, while the two clones' ``make signoff`` runs of an
 earlier, interrupted attempt at these runs were starting on the same
 machine.
+
+``.ci/run`` on a clean clone of ``0363264`` (the release commit with these
+records and the documents) with an empty HOME passed in 6 minutes 12
+seconds, after the release runs had ended. Its last step, sign-off's lock
+and design checks on the 1.15 GHz configuration, passed the design check
+(``PASS  design 14 of 14 items passed``); the lock check had nothing to
+compare in a clone that stands alone.
