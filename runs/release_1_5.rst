@@ -111,7 +111,7 @@ In each grade the clock report found none of the 227 ``clk`` and 894
 ``cfg_clk`` port registers more than 30 ps from the mean, the four-state
 reset check passed in both release orders on the RTL, the synthesized
 netlist and the final netlist, and the equivalence checker proved the final
-netlist equal to the RTL (``Verdict: EQUIVALENT``).
+netlist equal to the RTL.
 
 Hand-off
 --------
@@ -156,8 +156,6 @@ Trial top
 ``make -j2 trial`` passed on both grades with the same lines, grade names
 aside::
 
-    [INFO PSM-0040] All shapes on net VDD are connected.
-    [INFO PSM-0040] All shapes on net VSS are connected.
     router violations: 0
     trial straps: PASS 72 straps of 3 instances (VDD 12, VSS 12 each), each with V9 vias of its own net (fewest 7, most 8)
     trial timing func default: PASS 1690 checks within 2 ps (largest 0.44 ps), 210 untimed in both, of 1900
@@ -166,8 +164,8 @@ aside::
     trial timing func g1150: PASS 1690 checks within 2 ps (largest 0.45 ps), 210 untimed in both, of 1900
     trial timing shift g1150: PASS 1786 checks within 2 ps (largest 0.45 ps), 114 untimed in both, of 1900
 
-The grid check printed its two lines after the grid, after placement and
-after fill. The trial's routed DEF, netlist and SPEF (MD5 ``c19031f5``,
+The router's power-grid check found every shape of VDD and VSS connected
+after the grid, after placement and after fill. The trial's routed DEF, netlist and SPEF (MD5 ``c19031f5``,
 ``669bb247``, ``89740ee0``) are those of the run record "Trial top" on both
 grades, so its tables hold for this build. ``make test-trial`` passed on
 both grades: the strap check refused the DEF with one strap's vias taken
