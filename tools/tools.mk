@@ -9,9 +9,11 @@ TOP := lionfish_cac
 RTL := $(wildcard rtl/*.v)
 MACRO_MODELS := $(wildcard rtl/macro/*.v)
 SHIFT_SDC := constraints/lionfish_cac_shift.sdc
-SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+# The portrait derivative lays out the default grade's netlist, which it has synthesized in build/.
+SYNTH_BUILD := $(if $(OUTLINE),build,$(BUILD))
+SYNTH_NETLIST := $(SYNTH_BUILD)/synth/$(TOP).v
 # How synthesis built the operators, which a metal-only ECO's synthesis follows
-SYNTH_CHOICES := $(BUILD)/synth/choices.txt
+SYNTH_CHOICES := $(SYNTH_BUILD)/synth/choices.txt
 
 # Slow-corner cells in both thresholds, with the register file last
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -22,9 +24,14 @@ LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 # SYNTHESIS
 STAMP_synth := tools/synth.tcl $(RTL) $(FUNC_SDC)
 
+ifeq ($(SYNTH_BUILD),$(BUILD))
 $(SYNTH_NETLIST): $(call stamp,synth)
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl -sdc $(FUNC_SDC) -out $(@D) 2>&1 | tee $(@D)/synth.log
+else
+$(SYNTH_NETLIST): FORCE
+	$(MAKE) --no-print-directory GRADE= OUTLINE= $@
+endif
 
 $(SYNTH_CHOICES): $(SYNTH_NETLIST)
 	test -f $@
@@ -69,7 +76,7 @@ equivalence: $(SYNTH_NETLIST)
 	rm -rf $(BUILD)/equivalence/synth && mkdir -p $(BUILD)/equivalence/synth/in
 	$(call eq_reference,,$(BUILD)/equivalence/synth)
 	cp $(SYNTH_NETLIST) $(BUILD)/equivalence/synth/in/netlist.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/synth/in/stages
+	cp -r $(SYNTH_BUILD)/synth/stages $(BUILD)/equivalence/synth/in/stages
 	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/synth.yaml > $(BUILD)/equivalence/synth/job.yaml
 	$(call eq_run,$(BUILD)/equivalence/synth)
 
@@ -80,7 +87,7 @@ equivalence-scan: $(SYNTH_NETLIST)
 	rm -rf $(EQ_SCAN) && mkdir -p $(EQ_SCAN)/in
 	$(call eq_reference,--remove-port scan_out,$(EQ_SCAN))
 	python3 tools/eqcheck/drop_outputs.py $(SCAN_NETLIST) $(EQ_SCAN)/in/netlist.v $(TOP) scan_out
-	cp -r $(BUILD)/synth/stages $(EQ_SCAN)/in/stages
+	cp -r $(SYNTH_BUILD)/synth/stages $(EQ_SCAN)/in/stages
 	sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eqcheck/scan.yaml > $(EQ_SCAN)/job.yaml
 	$(call eq_run,$(EQ_SCAN))
 
