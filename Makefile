@@ -10,10 +10,22 @@ SHELL := /bin/bash
 # whose description and constraints give clk different periods is refused before anything runs.
 GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-BUILD := build$(if $(GRADE),/$(GRADE))
-DESIGN := design$(GRADE_SUFFIX).json
+
+# OUTLINES
+# The default outline is W:H 1.4:1 with the stream running west to east. OUTLINE=portrait selects
+# the portrait derivative: the default grade's synthesized netlist laid out again from the
+# floorplan on in build/portrait, on a die of W:H 1:1.4 with the stream running north to south,
+# with its own design description and sign-off configuration. It is not combined with a grade.
+OUTLINE ?=
+export OUTLINE
+$(if $(filter-out portrait,$(OUTLINE)),$(error the outline '$(OUTLINE)' is refused: only portrait))
+$(if $(and $(OUTLINE),$(GRADE)),$(error the portrait derivative is not combined with a grade))
+CONFIG_SUFFIX := $(GRADE_SUFFIX)$(if $(OUTLINE),_$(OUTLINE))
+
+BUILD := build$(if $(GRADE),/$(GRADE))$(if $(OUTLINE),/$(OUTLINE))
+DESIGN := design$(CONFIG_SUFFIX).json
 FUNC_SDC := constraints/lionfish_cac$(GRADE_SUFFIX)_func.sdc
-SIGNOFF_CONFIG := signoff/lionfish_cac$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG := signoff/lionfish_cac$(CONFIG_SUFFIX).toml
 PERIOD_PS := $(shell python3 checks/grade_period.py --design $(DESIGN) --sdc $(FUNC_SDC))
 $(if $(PERIOD_PS),,$(error the grade '$(GRADE)' is refused))
 PERIOD_NS := $(shell python3 -c 'print($(PERIOD_PS) / 1000)')
@@ -43,10 +55,10 @@ sizes: size-10 size-12 size-14 size-16
 # Each stage reads the database of the stage before it from $(FLOW_BUILD) and saves its own, so
 # any stage can be run again from the saved one.
 FLOW_BUILD := $(BUILD)/flow
-FLOW_COMMON := flow/settings.tcl flow/procs.tcl
+FLOW_COMMON := flow/settings.tcl flow/procs.tcl $(if $(OUTLINE),flow/settings_$(OUTLINE).tcl)
 FLOW_STAGES := floorplan pdn tapcell scan_swap global_place scan_stitch place
 
-STAMP_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC)
+STAMP_floorplan := flow/floorplan.tcl flow/plan_$(or $(OUTLINE),landscape).tcl $(FLOW_COMMON) $(FUNC_SDC)
 STAMP_pdn := flow/pdn.tcl $(FLOW_COMMON)
 STAMP_tapcell := flow/tapcell.tcl $(FLOW_COMMON)
 STAMP_scan_swap := flow/scan_swap.tcl $(FLOW_COMMON)
@@ -77,7 +89,13 @@ endif
 $(FLOW_BUILD)/1_floorplan.odb: $(call stamp,floorplan) $(SYNTH_NETLIST)
 	$(call pnr_stage,flow/floorplan.tcl,floorplan)
 
-$(FLOW_BUILD)/2_pdn.odb: $(call stamp,pdn) $(FLOW_BUILD)/1_floorplan.odb
+# A die off its outline or over the area limit stops before the grid and placement.
+STAMP_outline := flow/check_floorplan.py $(FLOW_COMMON) signoff/lionfish_cac.limits.toml
+$(FLOW_BUILD)/outline.txt: $(call stamp,outline) $(FLOW_BUILD)/1_floorplan.odb
+	python3 flow/check_floorplan.py --outline '$(OUTLINE)' --checks outline $(FLOW_BUILD)/1_floorplan.def | tee $@.log
+	mv $@.log $@
+
+$(FLOW_BUILD)/2_pdn.odb: $(call stamp,pdn) $(FLOW_BUILD)/1_floorplan.odb | $(FLOW_BUILD)/outline.txt
 	$(call pnr_stage,flow/pdn.tcl,pdn)
 
 $(FLOW_BUILD)/3_tapcell.odb: $(call stamp,tapcell) $(FLOW_BUILD)/2_pdn.odb
@@ -107,7 +125,7 @@ $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/7_place.odb $(call stamp,picture)
 
 # The README's picture is the final layout's picture, scaled down, one for each grade.
 readme-picture: $(FLOW_BUILD)/final.png
-	convert $< -resize 640x -colors 64 doc/images/final$(GRADE_SUFFIX).png
+	convert $< -resize 640x -colors 64 doc/images/final$(CONFIG_SUFFIX).png
 
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
@@ -117,33 +135,44 @@ global_place: $(FLOW_BUILD)/5_global_place.odb $(FLOW_BUILD)/global_place.png
 scan_stitch: $(FLOW_BUILD)/6_scan_stitch.odb
 place: $(FLOW_BUILD)/7_place.odb $(FLOW_BUILD)/place.png
 
-# The placed design against the floorplan and scan targets
+# The placed design against its outline's floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/7_place.odb
-	python3 flow/check_floorplan.py $(FLOW_BUILD)/7_place.def
+	python3 flow/check_floorplan.py --outline '$(OUTLINE)' $(FLOW_BUILD)/7_place.def
 
 # The check must refuse a pin on the wrong edge.
 test-check-floorplan:
 	! python3 flow/check_floorplan.py --checks pins tests/cases/floorplan_pin_wrong_edge.def
+
+# The outline check must refuse a die one row taller, and the pin check a stream pin on the east edge.
+OUTLINE_WRONG = $(CHECKS)/floorplan/outline_wrong
+OUTLINE_PIN_WRONG = $(CHECKS)/floorplan/outline_pin_wrong
+test-check-floorplan-outline: $(FLOW_BUILD)/1_floorplan.odb
+	python3 checks/break_outline.py tests/cases/outline_wrong.txt $(FLOW_BUILD)/1_floorplan.def $(OUTLINE_WRONG).def
+	! python3 flow/check_floorplan.py --outline '$(OUTLINE)' --checks outline $(OUTLINE_WRONG).def | tee $(OUTLINE_WRONG).log
+	grep -q '^FAIL outline: die [0-9.]* x [0-9.]* um, [0-9.]* um2 over the limit of [0-9.]* um2' $(OUTLINE_WRONG).log
+	python3 checks/break_outline.py tests/cases/outline_pin_wrong.txt $(FLOW_BUILD)/1_floorplan.def $(OUTLINE_PIN_WRONG).def
+	! python3 flow/check_floorplan.py --outline '$(OUTLINE)' --checks pins $(OUTLINE_PIN_WRONG).def | tee $(OUTLINE_PIN_WRONG).log
+	grep -q '^FAIL pins: pin s_axis_tdata\[0\] is on east ' $(OUTLINE_PIN_WRONG).log
 
 # The spare check must refuse a cluster left movable, a cluster in an SRAM halo and a region
 # without clusters.
 SPARES_WRONG = $(CHECKS)/floorplan/spares_wrong
 test-check-floorplan-spares: $(FLOW_BUILD)/7_place.odb
 	python3 checks/break_spares.py tests/cases/spares_wrong.txt $(FLOW_BUILD)/7_place.def $(SPARES_WRONG).def
-	! python3 flow/check_floorplan.py --checks spares $(SPARES_WRONG).def | tee $(SPARES_WRONG).log
+	! python3 flow/check_floorplan.py --outline '$(OUTLINE)' --checks spares $(SPARES_WRONG).def | tee $(SPARES_WRONG).log
 	grep -q '^FAIL spares: [0-9]* spare cells are not FIXED' $(SPARES_WRONG).log
 	grep -q '^FAIL spares: [0-9]* spare cells lie in an SRAM halo' $(SPARES_WRONG).log
 	grep -q '^FAIL spares: region interp_b holds no spare cluster' $(SPARES_WRONG).log
 
 # Each input's first cell is its port buffer, fixed beside the pin from the clock tree stage on.
 check-floorplan-ports: $(FLOW_BUILD)/final.def
-	python3 flow/check_floorplan.py --checks ports $(FLOW_BUILD)/final.def
+	python3 flow/check_floorplan.py --outline '$(OUTLINE)' --checks ports $(FLOW_BUILD)/final.def
 
 # The port check must refuse a port buffer moved 40 um from its pin and one left movable.
 PORTS_WRONG = $(CHECKS)/floorplan/ports_wrong
 test-check-floorplan-ports: $(FLOW_BUILD)/final.def
 	python3 checks/break_port_buffers.py tests/cases/ports_wrong.txt $(FLOW_BUILD)/final.def $(PORTS_WRONG).def
-	! python3 flow/check_floorplan.py --checks ports $(PORTS_WRONG).def | tee $(PORTS_WRONG).log
+	! python3 flow/check_floorplan.py --outline '$(OUTLINE)' --checks ports $(PORTS_WRONG).def | tee $(PORTS_WRONG).log
 	grep -q '^FAIL ports: [0-9]* of [0-9]* input ports lie more than [0-9.]* um from their first cell, cfg_load at [0-9.]* um from ' \
 		$(PORTS_WRONG).log
 	grep -q '^FAIL ports: [0-9]* input ports start on a cell that is not a FIXED buffer, s_axis_tvalid on ' $(PORTS_WRONG).log
@@ -712,15 +741,16 @@ test-grade-period:
 
 # CONTINUOUS INTEGRATION
 ci: cases grade-files test-grade-period function place check-floorplan test-check-floorplan \
-	test-check-floorplan-spares test-pdn-stacks equivalence-placed early \
+	test-check-floorplan-outline test-check-floorplan-spares test-pdn-stacks equivalence-placed early \
 	slvt-share rf-read-slack reset-x test-slvt-share test-rf-read-slack test-reset-x
 	$(MAKE) --no-print-directory design-check GRADE=g1150
+	$(MAKE) --no-print-directory OUTLINE=portrait place check-floorplan test-check-floorplan-outline early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/size $(BUILD)/equivalence $(BUILD)/layout $(FLOW_BUILD) \
 		$(BUILD)/signoff $(BUILD)/stamps $(HANDOFF) $(HANDOFF_TEST) $(TRIAL)
 
-.PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan \
+.PHONY: all synth sizes readme-picture $(FLOW_STAGES) check-floorplan test-check-floorplan test-check-floorplan-outline \
 	test-check-floorplan-spares check-floorplan-ports test-check-floorplan-ports test-pdn-stacks equivalence-placed \
 	function design-check early signoff cases grade-files test-grade-period ci clean
 
@@ -956,8 +986,9 @@ eco-metal: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
 
 # Sign-off of the ECO in groups, each with its own folder: make eco-signoff ECO=... ECO_ONLY=frozen,equiv
 # With ECO_ONLY empty the whole sign-off runs. The configuration's defaults serve the default
-# grade, and another grade passes its name suffix and its goals.
-ECO_GRADE = $(if $(GRADE),-D grade=-$(GRADE) -D grade_goals=signoff/grade_$(GRADE).toml)
+# grade, another grade passes its name suffix and its goals, and the portrait derivative its name
+# suffix.
+ECO_GRADE = $(if $(GRADE),-D grade=-$(GRADE) -D grade_goals=signoff/grade_$(GRADE).toml)$(if $(OUTLINE),-D grade=-$(OUTLINE))
 eco-signoff: $(ECO_LAYOUT) $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) -D eco=$(ECO) -D eco_build=$(ECO_BUILD) -D start=$(ECO_START) \
 		-D func_sdc=$(FUNC_SDC) $(ECO_GRADE) \

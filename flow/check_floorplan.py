@@ -4,52 +4,157 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 from collections import Counter
 from pathlib import Path
 
-CHECKS = ["utilization", "keepouts", "pins", "srams", "chains", "layers", "spares"]
+CHECKS = ["outline", "utilization", "keepouts", "pins", "srams", "chains", "layers", "spares"]
 LATE_CHECKS = ["ports"]  # on a DEF from the clock tree on, so not run by default
-SRAM_ORIENTATIONS = {"FN", "S"}  # MY, and MY turned by 180 degrees (MX)
+DEF_ORIENTATIONS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+                    "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+SWAPS_WEST_EAST = {"N": False, "FS": False, "S": True, "FN": True}
+SIDES = {
+    "west_of": lambda a, b: a[2] <= b[0],
+    "east_of": lambda a, b: a[0] >= b[2],
+    "south_of": lambda a, b: a[3] <= b[1],
+    "north_of": lambda a, b: a[1] >= b[3],
+}
+ASPECT_TOLERANCE = 0.005
+BACK_TO_BACK = 1.0  # um, the widest gap between two macros that stand back to back
 SPARE_SHARE = (0.015, 0.020)  # of the placed standard cells
 TIE_KINDS = {"CORE TIEHIGH", "CORE TIELOW"}
 STANDARD_KINDS = {"CORE"} | TIE_KINDS
 
 
 # SETTINGS
-def read_settings(path):
-    text = Path(path).read_text()
+class SettingsError(Exception):
+    pass
+
+
+def closing_brace(text):
+    depth = 0
+    escaped = False
+    for index, char in enumerate(text):
+        if escaped:
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    return None
+
+
+def tcl_values(path):
+    # Only top-level `set NAME VALUE` lines are read; procs, loops, conditions
+    # and sourcing are left to the flow.
     values = {}
-    for match in re.finditer(r"^set (\w+) (.+)$", text, re.M):
-        values[match.group(1)] = match.group(2).strip()
-    plan = re.search(r"^set pin_plan \{(.*?)^\}", text, re.M | re.S).group(1)
+    lines = Path(path).read_text().splitlines()
+    index = 0
+    while index < len(lines):
+        match = re.match(r"set (\w+)\s+(.*)$", lines[index])
+        index += 1
+        if not match:
+            continue
+        name, value = match.groups()
+        if value.startswith("{"):
+            while closing_brace(value) is None and index < len(lines):
+                value += "\n" + lines[index]
+                index += 1
+            end = closing_brace(value)
+            if end is None:
+                raise SettingsError(f"{path}: the braces of {name} do not close")
+            value = value[1:end]
+        else:
+            value = value.split(";#")[0].strip()
+            default = re.fullmatch(r"\[env_or (\w+) (\S+)\]", value)
+            if default:
+                value = os.environ.get(default.group(1)) or default.group(2).strip('"')
+        values[name] = value
+    return values
+
+
+def read_settings(paths):
+    values = {}
+    for path in paths:
+        values.update(tcl_values(path))
+    sources = " and ".join(str(path) for path in paths)
+
+    def value(name):
+        if name not in values:
+            raise SettingsError(f"no {name} in {sources}")
+        return values[name]
+
+    def number(name):
+        try:
+            return float(value(name))
+        except ValueError:
+            raise SettingsError(f"{name} is '{value(name)}', not a number") from None
+
+    def words(name):
+        return values[name].split() if name in values else None
+
     pins = []
-    for line in plan.splitlines():
+    for line in value("pin_plan").splitlines():
         line = line.strip()
         if line and not line.startswith("#"):
-            edge, layer, patterns = re.match(r"(\w+)\s+(\w+)\s+\{(.*)\}", line).groups()
+            match = re.fullmatch(r"(north|south|east|west)\s+(\w+)\s+\{(.*)\}", line)
+            if not match:
+                raise SettingsError(f"pin_plan line '{line}' is not EDGE LAYER {{PATTERNS}}")
+            edge, layer, patterns = match.groups()
             pins.append((edge, layer, patterns.split()))
-    units = re.search(r"^set unit_patterns \{(.*?)^\}", text, re.M | re.S).group(1)
-    regions = re.findall(r"^  (\w+) ", units, re.M)
-    low, high = values["utilization_range"].strip("{}").split()
+    regions = re.findall(r"^\s*(\w+)\s+\{", value("unit_patterns"), re.M)
+    low, high = value("utilization_range").split()
     settings = {
         "utilization_range": (float(low), float(high)),
-        "window_density": float(values["window_density"]),
-        "window_min_area": float(values["window_min_area"]),
-        "window_units": values["window_units"].strip("{}").split(),
-        "max_signal_layer": values["max_signal_layer"],
+        "window_density": number("window_density"),
+        "window_min_area": number("window_min_area"),
+        "window_units": value("window_units").split(),
+        "max_signal_layer": value("max_signal_layer"),
         "pin_plan": pins,
         "regions": regions,
-        "chains": {"clk": int(values["scan_chains_clk"]), "cfg_clk": int(values["scan_chains_cfg"])},
-        "macro_halo": float(values["macro_halo"]),
+        "chains": {"clk": int(value("scan_chains_clk")), "cfg_clk": int(value("scan_chains_cfg"))},
+        "macro_halo": number("macro_halo"),
         "spares": None,
-        "async_inputs": values.get("async_inputs", "").strip("{}").split(),
-        "port_buffer_reach": float(values["port_buffer_reach"]) if "port_buffer_reach" in values else None,
+        "async_inputs": values.get("async_inputs", "").split(),
+        "port_buffer_reach": number("port_buffer_reach") if "port_buffer_reach" in values else None,
+        "aspect_ratio": number("aspect_ratio") if "aspect_ratio" in values else None,
+        "frozen_core": None,
+        "core_margin": number("core_margin") if "core_margin" in values else None,
+        "limits_file": values.get("limits_file"),
+        "sram_orientations": words("sram_orientations"),
+        "sram_end_channels": words("sram_end_channels"),
+        "region_arrangement": None,
+        "pins_below_macros": words("pins_below_macros") or [],
+        "scan_pin_edge": values.get("scan_pin_edge"),
     }
+
+    # Outline
+    if "frozen_core" in values:
+        core = values["frozen_core"].split()
+        if len(core) != 2:
+            raise SettingsError(f"frozen_core is '{values['frozen_core']}', not a width and a height")
+        settings["frozen_core"] = tuple(float(size) for size in core)
+
+    # Region arrangement, one relation a line
+    if "region_arrangement" in values:
+        settings["region_arrangement"] = []
+        for line in values["region_arrangement"].splitlines():
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            relation = line.split()
+            if len(relation) != 3 or relation[1] not in SIDES:
+                raise SettingsError(f"region_arrangement line '{line}' is not REGION {'|'.join(SIDES)} REGION")
+            settings["region_arrangement"].append(tuple(relation))
 
     # Spare cells, where the settings plan them
     names = ("spare_cluster", "spare_tie_high", "spare_tie_low", "spare_pin_keepout")
     if all(name in values for name in names):
-        cells = values["spare_cluster"].strip("{}").split()
+        cells = values["spare_cluster"].split()
         suffix = values.get("spare_suffix", "")
         settings["spares"] = {
             "cells": [c if c.endswith(suffix) else c + suffix for c in cells],
@@ -72,7 +177,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "kind": "", "pins": {}}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "kind": "", "pins": {}, "pin_spans": []}
             elif name and words[0] == "CLASS" and pin is None:
                 masters[name]["class"] = words[1]
                 masters[name]["kind"] = " ".join(w for w in words[1:] if w != ";")
@@ -82,11 +187,25 @@ def read_lef(paths):
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION":
                 masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "RECT" and masters[name]["class"] == "BLOCK":
+                if masters[name]["pins"].get(pin) in ("INPUT", "OUTPUT"):
+                    x0, _, x1, _ = (float(w) for w in [w for w in words[1:] if w != ";"][-4:])
+                    masters[name]["pin_spans"].append((x0, x1))
             elif name and pin and words[0] == "END" and words[1:2] == [pin]:
                 pin = None
             elif name and words[0] == "END" and words[1:2] == [name]:
                 name = None
     return masters
+
+
+def pin_edge(master):
+    width = master["size"][0]
+    spans = master["pin_spans"]
+    if spans and all(x0 <= 0.0 for x0, _ in spans):
+        return "west"
+    if spans and all(x1 >= width for _, x1 in spans):
+        return "east"
+    return None
 
 
 def lef_files():
@@ -106,7 +225,7 @@ def def_statements(text, section):
 
 def read_def(path):
     text = Path(path).read_text()
-    design = {"units": 1000, "die": None, "rows": [], "pins": {}, "components": {},
+    design = {"units": 1000, "die": None, "rows": [], "site_width": None, "pins": {}, "components": {},
               "nets": None, "clock_nets": set(), "blockages": None, "regions": None, "routed_layers": set()}
     match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if match:
@@ -117,6 +236,7 @@ def read_def(path):
     for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
         design["rows"].append((x, y, x + count_x * step_x, y + max(count_y * step_y, 270)))
+        design["site_width"] = design["site_width"] or step_x
 
     for statement in def_statements(text, "PINS") or []:
         name = statement.split()[1]
@@ -201,13 +321,124 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
+def core_box(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
+
+
+def extent(boxes):
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
+def planned(name, settings):
+    return next(((edge, layer) for edge, layer, patterns in settings["pin_plan"]
+                 if any(fnmatch.fnmatchcase(name, p) for p in patterns)), None)
+
+
+def neighbour(name, box, others, direction):
+    found = []
+    for other, other_box in others:
+        if other == name:
+            continue
+        if direction in ("west", "east"):
+            if other_box[1] >= box[3] or box[1] >= other_box[3]:
+                continue
+            distance = other_box[0] - box[2] if direction == "east" else box[0] - other_box[2]
+        else:
+            if other_box[0] >= box[2] or box[0] >= other_box[2]:
+                continue
+            distance = other_box[1] - box[3] if direction == "north" else box[1] - other_box[3]
+        if distance >= 0:
+            found.append((distance, other, other_box))
+    return min(found, default=None)
+
+
+def uncovered(box, blockages, margin):
+    # Returns a piece of box that no blockage, taken margin wider on each
+    # side, covers.
+    x0, y0, x1, y1 = box
+    grown = [(max(b[0] - margin, x0), max(b[1] - margin, y0), min(b[2] + margin, x1), min(b[3] + margin, y1))
+             for b in blockages]
+    grown = [b for b in grown if b[0] < b[2] and b[1] < b[3]]
+    xs = sorted({x0, x1} | {b[0] for b in grown} | {b[2] for b in grown})
+    ys = sorted({y0, y1} | {b[1] for b in grown} | {b[3] for b in grown})
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if not any(b[0] <= left and right <= b[2] and b[1] <= bottom and top <= b[3] for b in grown):
+                return (left, bottom, right, top)
+    return None
+
+
 # CHECKS
+def die_area_limit(settings):
+    if settings["limits_file"] is None:
+        return None, "the settings have no limits_file"
+    path = Path(settings["limits_file"])
+    if not path.is_absolute():
+        path = Path(__file__).resolve().parent.parent / path
+    if not path.is_file():
+        return None, f"no limits file {path}"
+    try:
+        limits = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        return None, f"{path} does not parse: {error}"
+    goals = limits.get("goal", [])
+    goals = [goal for goal in goals if isinstance(goal, dict) and goal.get("figure") == "die_area_um2"] \
+        if isinstance(goals, list) else []
+    if len(goals) != 1:
+        return None, f"{path} has {len(goals)} [[goal]] entries for die_area_um2, not one"
+    limit = goals[0].get("max")
+    if isinstance(limit, bool) or not isinstance(limit, (int, float)):
+        return None, f"{path} gives die_area_um2 no numeric max"
+    return float(limit), None
+
+
+def check_outline(design, settings):
+    if design["die"] is None or not design["rows"]:
+        return ["no DIEAREA or no rows"]
+    missing = [name for name in ("aspect_ratio", "frozen_core", "core_margin") if settings[name] is None]
+    if missing:
+        return ["the settings have no " + " or ".join(missing)]
+    units = design["units"]
+    errors = []
+    die = design["die"]
+    core = core_box(design)
+    width, height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    core_width, core_height = (core[2] - core[0]) / units, (core[3] - core[1]) / units
+    frozen_width, frozen_height = settings["frozen_core"]
+    aspect = settings["aspect_ratio"]
+    ratio = width / height
+    die_area = width * height
+    limit, problem = die_area_limit(settings)
+    print(f"outline: die {width:.3f} x {height:.3f} um, W:H {ratio:.4f} (planned {aspect:.4f}), "
+          f"core {core_width:.3f} x {core_height:.3f} um (frozen {frozen_width:.3f} x {frozen_height:.3f}), "
+          f"{die_area:.1f} um2 (limit {'unknown' if limit is None else f'{limit:g}'})")
+
+    # Ratio
+    if abs(ratio / aspect - 1.0) > ASPECT_TOLERANCE:
+        errors.append(f"die W:H {ratio:.4f} is more than {100 * ASPECT_TOLERANCE:g}% off the planned {aspect:.4f}")
+
+    # Core and margin
+    if (core[2] - core[0], core[3] - core[1]) != (round(frozen_width * units), round(frozen_height * units)):
+        errors.append(f"core {core_width:.3f} x {core_height:.3f} um is not the frozen "
+                      f"{frozen_width:.3f} x {frozen_height:.3f} um")
+    margin = round(settings["core_margin"] * units)
+    if (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3]) != (margin,) * 4:
+        errors.append(f"the core does not stand {settings['core_margin']:g} um inside the die on every side")
+
+    # Area
+    if problem:
+        errors.append(problem)
+    elif die_area > limit:
+        errors.append(f"die {width:.3f} x {height:.3f} um, {die_area:.1f} um2 over the limit of {limit:g} um2")
+    return errors
+
+
 def check_utilization(design, masters, settings):
     if not design["rows"] or not design["components"]:
         return ["no rows or components"]
     units = design["units"]
-    core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
-            max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]))
+    core = core_box(design)
     cells = 0.0
     for component in design["components"].values():
         width, height = masters.get(component["master"], {"size": (0.0, 0.0)})["size"]
@@ -237,6 +468,10 @@ def check_keepouts(design, masters, settings):
     units = design["units"]
     if design["regions"] is None:
         return ["no regions"]
+    if not design["rows"] or not design["site_width"]:
+        return ["no rows"]
+
+    # Regions
     missing = [name for name in settings["regions"] if name not in design["regions"]]
     if missing:
         errors.append("regions missing: " + " ".join(missing))
@@ -250,61 +485,149 @@ def check_keepouts(design, masters, settings):
     for box in window:
         if not any(b["partial"] is not None and b["partial"] <= limit and covers(b["box"], box) for b in blockages):
             errors.append(f"no partial blockage of {limit:.0f}% or less over the window box {box}")
+
+    # Arrangement
+    relations = settings["region_arrangement"]
+    if relations is None:
+        errors.append("the settings have no region_arrangement")
+        relations = []
+    for first, side, second in relations:
+        absent = [name for name in (first, second) if not design["regions"].get(name)]
+        if absent:
+            errors.append(f"region {absent[0]} is missing, so '{first} {side} {second}' cannot hold")
+        elif not SIDES[side](extent(design["regions"][first]), extent(design["regions"][second])):
+            errors.append(f"region {first} is not {side.replace('_', ' ')} {second}")
+
     placed = srams(design, masters)
     if not placed:
         return errors + ["no SRAMs"]
-    by_column = {}
-    for name, _, box in placed:
-        by_column.setdefault(box[0], []).append(box)
-    columns = sorted(by_column)
-    for x in columns:
-        stack = sorted(by_column[x], key=lambda b: b[1])
-        for lower, upper in zip(stack, stack[1:]):
-            gap = (lower[0], lower[3], lower[2], upper[1])
-            if gap[3] > gap[1] and not any(not b["soft"] and b["partial"] is None and covers(b["box"], gap)
-                                           for b in blockages):
-                errors.append(f"no hard blockage between SRAMs at {gap}")
-    for left, right in zip(columns, columns[1:]):
-        top = max(b[3] for b in by_column[left])
-        bottom = min(b[1] for b in by_column[left])
-        channel = (max(b[2] for b in by_column[left]), bottom, right, top)
-        if not any(covers(b["box"], channel) for b in blockages):
-            errors.append(f"no blockage over the column channel {channel}")
-    print(f"keep-outs: {len(blockages)} placement blockages, {len(design['regions'])} regions")
+    boxes = [(name, box) for name, _, box in placed]
+    full = [b["box"] for b in blockages if b["partial"] is None]
+    hard = [b["box"] for b in blockages if b["partial"] is None and not b["soft"]]
+    # Blockages drawn before the macros beside them were snapped to the site
+    # grid stop up to 0.04 um short of them. A remainder narrower than a site
+    # holds no cell, so each blockage is taken almost a site wider on every
+    # side.
+    margin = design["site_width"] - 1
+
+    # Pin edges
+    edges = {}
+    for name, orient, _ in placed:
+        edge = pin_edge(masters[design["components"][name]["master"]])
+        if edge is None or orient not in SWAPS_WEST_EAST:
+            errors.append(f"SRAM {plain(name)} in orientation {orient} has no pin edge facing west or east")
+        elif SWAPS_WEST_EAST[orient]:
+            edges[name] = "east" if edge == "west" else "west"
+        else:
+            edges[name] = edge
+
+    # Pin channels between neighbours
+    channels = []
+    for name, box in boxes:
+        beside = neighbour(name, box, boxes, "east")
+        if beside is None:
+            continue
+        distance, other, other_box = beside
+        facing = [plain(n) for n, edge in ((name, "east"), (other, "west")) if edges.get(n) == edge]
+        if distance < BACK_TO_BACK * units:
+            if facing:
+                errors.append(f"the pins of {' and '.join(facing)} face a gap of {distance / units:.3f} um")
+            continue
+        if facing:
+            channels.append((box[2], max(box[1], other_box[1]), other_box[0], min(box[3], other_box[3])))
+
+    # Channels of the array's ends
+    ends = settings["sram_end_channels"]
+    if ends is None:
+        errors.append("the settings have no sram_end_channels")
+        ends = []
+    singles = [(name, box, edges[name]) for name, box in boxes
+               if edges.get(name) in ends and neighbour(name, box, boxes, edges[name]) is None]
+    if singles and not channels:
+        errors.append("no pin channel between SRAMs to size the end channels by")
+    elif singles:
+        width = min(c[2] - c[0] for c in channels)
+        core = core_box(design)
+        for name, box, edge in singles:
+            if edge == "west":
+                channels.append((max(core[0], box[0] - width), box[1], box[0], box[3]))
+            else:
+                channels.append((box[2], box[1], min(core[2], box[2] + width), box[3]))
+
+    for channel in channels:
+        hole = uncovered(channel, full, margin)
+        if hole:
+            errors.append(f"no blockage over the pin channel {channel}, open at {hole}")
+
+    # Row gaps
+    gaps = 0
+    for name, box in boxes:
+        above = neighbour(name, box, boxes, "north")
+        if above is None or above[0] == 0:
+            continue
+        upper = above[2]
+        gap = (max(box[0], upper[0]), box[3], min(box[2], upper[2]), upper[1])
+        gaps += 1
+        if uncovered(gap, hard, margin):
+            errors.append(f"no hard blockage between SRAMs at {gap}")
+    print(f"keep-outs: {len(blockages)} placement blockages, {len(channels)} pin channels, {gaps} row gaps, "
+          f"{len(design['regions'])} regions, {len(relations)} region relations")
     return errors
 
 
-def check_pins(design, settings):
+def check_pins(design, masters, settings):
     errors = []
     if design["die"] is None:
         return ["no DIEAREA"]
+    units = design["units"]
     x0, y0, x1, y1 = design["die"]
+
+    # Edges whose pins stay under the array
+    below = settings["pins_below_macros"]
+    ceiling = None
+    if below:
+        placed = srams(design, masters)
+        if not placed:
+            return [f"no SRAMs to keep the {' and '.join(below)} pins under"]
+        ceiling = min(box[1] for _, _, box in placed) - round(settings["macro_halo"] * units)
+
     checked = 0
     for name, pin in sorted(design["pins"].items()):
-        plain = name.replace("\\", "")
-        plan = next(((edge, layer) for edge, layer, patterns in settings["pin_plan"]
-                     if any(fnmatch.fnmatchcase(plain, p) for p in patterns)), None)
+        name = plain(name)
+        plan = planned(name, settings)
         if plan is None:
-            errors.append(f"pin {plain} has no planned edge")
+            errors.append(f"pin {name} has no planned edge")
             continue
         if pin["box"] is None:
-            errors.append(f"pin {plain} is not placed")
+            errors.append(f"pin {name} is not placed")
             continue
         px0, py0, px1, py1 = pin["box"]
         edges = [e for e, hit in (("west", px0 == x0), ("east", px1 == x1), ("south", py0 == y0),
                                   ("north", py1 == y1)) if hit]
         if plan[0] not in edges or pin["layer"] != plan[1]:
             found = "/".join(edges) or "inside"
-            errors.append(f"pin {plain} is on {found} {pin['layer']}, planned {plan[0]} {plan[1]}")
+            errors.append(f"pin {name} is on {found} {pin['layer']}, planned {plan[0]} {plan[1]}")
+        elif plan[0] in below and py1 > ceiling:
+            errors.append(f"pin {name} on the {plan[0]} edge reaches {py1 / units:.3f} um, "
+                          f"over the SRAMs' halo at {ceiling / units:.3f} um")
         checked += 1
-    print(f"pins: {checked} checked against the plan")
+    under = f", {' and '.join(below)} under {ceiling / units:.3f} um" if below else ""
+    print(f"pins: {checked} checked against the plan{under}")
     return errors
 
 
-def check_srams(design, masters):
+def check_srams(design, masters, settings):
+    if settings["sram_orientations"] is None:
+        return ["the settings have no sram_orientations"]
+    unknown = [o for o in settings["sram_orientations"] if o not in DEF_ORIENTATIONS]
+    if unknown:
+        return ["sram_orientations names unknown orientations: " + " ".join(unknown)]
+    allowed = {DEF_ORIENTATIONS[o] for o in settings["sram_orientations"]}
     placed = srams(design, masters)
-    errors = [f"SRAM {name} has orientation {orient}" for name, orient, _ in placed if orient not in SRAM_ORIENTATIONS]
-    print(f"SRAMs: {len(placed)}, orientations {' '.join(sorted({o for _, o, _ in placed}))}")
+    errors = [f"SRAM {name} has orientation {orient}, planned {' or '.join(sorted(allowed))}"
+              for name, orient, _ in placed if orient not in allowed]
+    print(f"SRAMs: {len(placed)}, orientations {' '.join(sorted({o for _, o, _ in placed}))} "
+          f"(planned {' '.join(sorted(allowed))})")
     return errors if placed else ["no SRAMs"]
 
 
@@ -364,7 +687,16 @@ def check_chains(design, masters, settings):
         pins = masters[components[owner]["master"]]["pins"]
         return next(pin_net.get((owner, p)) for p, d in pins.items() if d == "OUTPUT")
 
+    # The stitch ends the chains toward the south edge unless scan_pin_edge is
+    # east, so the scan pins must be planned on that edge.
     errors = []
+    walk = "east" if settings["scan_pin_edge"] == "east" else "south"
+    for port in ("scan_in[0]", "scan_out[0]"):
+        plan = planned(port, settings)
+        if plan is None or plan[0] != walk:
+            errors.append(f"the chains are stitched toward the {walk} edge, {port} is planned on "
+                          f"{plan[0] if plan else 'no edge'}")
+
     expected = []
     for clock, count in settings["chains"].items():
         expected += [clock] * count
@@ -673,9 +1005,12 @@ def check_ports(design, masters, settings):
 # MAIN
 def main():
     root = Path(__file__).resolve().parent
-    parser = argparse.ArgumentParser(description="Check a placed DEF against the floorplan's settings.")
+    parser = argparse.ArgumentParser(description="Check a floorplan or placed DEF against the floorplan's settings.")
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=str(root / "settings.tcl"))
+    parser.add_argument("--outline", default="",
+                        help="a derivative whose settings_OUTLINE.tcl overlays the settings, such as portrait; "
+                             "empty for the default")
     parser.add_argument("--checks", default=",".join(CHECKS), help="comma-separated: " + ",".join(CHECKS + LATE_CHECKS))
     args = parser.parse_args()
 
@@ -683,7 +1018,18 @@ def main():
     unknown = [c for c in checks if c not in CHECKS + LATE_CHECKS]
     if unknown:
         parser.error("unknown checks: " + " ".join(unknown))
-    settings = read_settings(args.settings)
+    paths = [Path(args.settings)]
+    if args.outline:
+        paths.append(paths[0].parent / f"settings_{args.outline}.tcl")
+    missing = [str(p) for p in paths if not p.is_file()]
+    if missing:
+        parser.error("missing settings: " + " ".join(missing))
+    try:
+        settings = read_settings(paths)
+    except SettingsError as error:
+        print(f"FAIL settings: {error}")
+        return 1
+    print(f"outline {args.outline or 'default'}: settings from {', '.join(str(p) for p in paths)}")
     if "FLOW_HOME" not in os.environ:
         parser.error("FLOW_HOME is not set, so the cell LEFs cannot be found")
     lefs = lef_files()
@@ -696,14 +1042,16 @@ def main():
     failures = []
     failed = set()
     for check in checks:
-        if check == "utilization":
+        if check == "outline":
+            errors = check_outline(design, settings)
+        elif check == "utilization":
             errors = check_utilization(design, masters, settings)
         elif check == "keepouts":
             errors = check_keepouts(design, masters, settings)
         elif check == "pins":
-            errors = check_pins(design, settings)
+            errors = check_pins(design, masters, settings)
         elif check == "srams":
-            errors = check_srams(design, masters)
+            errors = check_srams(design, masters, settings)
         elif check == "chains":
             errors = check_chains(design, masters, settings)
         elif check == "layers":

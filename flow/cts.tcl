@@ -105,15 +105,20 @@ foreach item $sram_pins {
 set sram_gate_cell ICGx4_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 $sram_gate swapMaster [$db findMaster $sram_gate_cell]
-# Each buffer stands under the first M9 pair east of its macro's pins, so
-# that its current reaches a stack of each net within a few microns.
+# Each buffer stands under the first M9 pair beyond its macro's pins (east
+# of an MY macro, west of an R0 one), so that its current reaches a stack of
+# each net within a few microns.
 set buffer_width [um [[$db findMaster $sram_clock_buffer] getWidth]]
 set index 0
 foreach item $sram_pins {
   lassign $item inst pin
   if {$pin ne "rclk"} { continue }
   lassign [[$inst findITerm rclk] getAvgXY] - x y
-  set pair [lindex [lsort -real [lmap c $pair_centres {expr {$c > [um $x] ? $c : 1e9}}]] 0]
+  if {[$inst getOrient] eq "R0"} {
+    set pair [lindex [lsort -real -decreasing [lmap c $pair_centres {expr {$c < [um $x] ? $c : -1e9}}]] 0]
+  } else {
+    set pair [lindex [lsort -real [lmap c $pair_centres {expr {$c > [um $x] ? $c : 1e9}}]] 0]
+  }
   set loads [get_pins [list [$inst getName]/rclk [$inst getName]/wclk]]
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $loads -location [list [expr {$pair - $buffer_width / 2.0}] [um $y]] \
     -buffer_name sram_clock_$index -net_name sram_clock_$index

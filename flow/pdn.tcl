@@ -100,18 +100,22 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 4
 
+file delete -force $flow_dir/pdn_failed_vias.rpt
 pdngen -failed_via_report $flow_dir/pdn_failed_vias.rpt
 
 # A stack that pdngen could not draw leaves its rails unfed. Only the SRAM
 # grid may lose vias, where the macros' own pins stand in the way.
+# pdngen writes the report only when a via failed.
 set failed_core 0
-set report [open $flow_dir/pdn_failed_vias.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:* core *" $line]} {
-    incr failed_core
+if {[file exists $flow_dir/pdn_failed_vias.rpt]} {
+  set report [open $flow_dir/pdn_failed_vias.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:* core *" $line]} {
+      incr failed_core
+    }
   }
+  close $report
 }
-close $report
 if {$failed_core > 0} {
   puts "Error: $failed_core vias of the core grid failed, see $flow_dir/pdn_failed_vias.rpt"
   exit 1

@@ -157,6 +157,10 @@ report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
 set rf_path [find_timing_paths -path_group rf_read -sort_by_slack -group_path_count 1]
 puts [format "rf_read worst slack: %.1f ps" [get_property $rf_path slack]]
+# Every setup endpoint within a period, by class, with each class's worst
+# slack: the table that a floorplan is judged by
+source [file join [file dirname [info script]] timing_classes.tcl]
+report_timing_classes $flow_dir/7_place_classes.txt "placement, repaired" {} [get_property [get_clocks clk] period]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set counts {all 0 taps 0 fill 0 macros 0}

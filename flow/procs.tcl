@@ -233,13 +233,30 @@ proc region_report {} {
   }
 }
 
-# Sums the router's overflow markers by the region that holds their centre.
+# Sums the router's overflow markers by the region that holds their centre,
+# and else by the SRAM array's box with its halo, channels included.
 proc report_overflow {file} {
   set block [ord::get_db_block]
   set boxes {}
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
     lappend boxes [list [$region getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  set array {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    set edges [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {$array eq ""} {
+      set array $edges
+    }
+    set array [list [expr {min([lindex $array 0], [lindex $edges 0])}] [expr {min([lindex $array 1], [lindex $edges 1])}] \
+                 [expr {max([lindex $array 2], [lindex $edges 2])}] [expr {max([lindex $array 3], [lindex $edges 3])}]]
+  }
+  if {$array ne ""} {
+    lassign $array ax0 ay0 ax1 ay1
+    set halo $::macro_halo
+    lappend boxes [list array [expr {$ax0 - $halo}] [expr {$ay0 - $halo}] [expr {$ax1 + $halo}] [expr {$ay1 + $halo}]]
   }
   set stream [open $file r]
   set text [read $stream]
@@ -286,8 +303,20 @@ proc place_pins_on_edges {} {
         }
       }
     }
-    puts "pins $edge $layer: [llength $names]"
-    set_io_pin_constraint -pin_names $names -region [dict get $sides $edge]:*
+    # Pins of the edges that pins_below_macros names stay below the lowest
+    # macro's halo, where rows reach the edge for their port buffers.
+    set span *
+    if {[info exists ::pins_below_macros] && $edge in $::pins_below_macros} {
+      set lowest [[$block getDieArea] yMax]
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          set lowest [expr {min($lowest, [[$inst getBBox] yMin])}]
+        }
+      }
+      set span [format %.3f-%.3f [um [[$block getCoreArea] yMin]] [expr {[um $lowest] - $::macro_halo}]]
+    }
+    puts "pins $edge $layer: [llength $names] in $span"
+    set_io_pin_constraint -pin_names $names -region [dict get $sides $edge]:$span
   }
   place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 }

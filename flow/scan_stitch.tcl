@@ -135,9 +135,20 @@ foreach {kind count} $crossing_count {
 # the gate that the band before it ended on where it can. A link between two
 # gates needs hold padding in shift mode, because the clock tree balances the
 # gated branches only coarsely.
-proc centre {inst} {
+# With the scan pins on the east edge (scan_pin_edge), the walk is turned a
+# quarter: its x is the flop's y and its y the distance from the east edge,
+# so the slabs are horizontal and each chain starts and ends near the pins.
+proc location {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc centre {inst} {
+  lassign [location $inst] x y
+  if {[info exists ::scan_pin_edge] && $::scan_pin_edge eq "east"} {
+    return [list $y [expr {-$x}]]
+  }
+  return [list $x $y]
 }
 
 proc gap {a b} {
@@ -325,11 +336,15 @@ proc walk_slab {cells band} {
 # A chain ends on a flop that captures no crossing and has a synchronous
 # reset (synthesis names such registers $_SDFF), so scan_out is known once
 # reset has acted in functional mode.
+proc end_flop {inst} {
+  set name [$inst getName]
+  return [expr {![dict exists $::first_stages $name] && [string match {*$_SDFF*} $name]}]
+}
+
 proc end_clear {order} {
   set last [expr {[llength $order] - 1}]
   for {set i $last} {$i >= 0} {incr i -1} {
-    set name [[lindex $order $i] getName]
-    if {![dict exists $::first_stages $name] && [string match {*$_SDFF*} $name]} {
+    if {[end_flop [lindex $order $i]]} {
       break
     }
   }
@@ -356,10 +371,44 @@ foreach root {clk cfg_clk} count [list $scan_chains_clk $scan_chains_cfg] {
   }
   set cells [lsort -integer -index 0 $cells]
   set total [llength $cells]
+  set slabs {}
   for {set i 0} {$i < $count} {incr i} {
     set first [expr {$i * $total / $count}]
     set last [expr {($i + 1) * $total / $count - 1}]
-    set slab [lmap item [lrange $cells $first $last] {lindex $item 2}]
+    lappend slabs [lmap item [lrange $cells $first $last] {lindex $item 2}]
+  }
+  # A slab of flops without a reset (such as the window's alone) takes the
+  # reset flop of another slab that stands nearest the slab's end at the
+  # scan pins.
+  for {set i 0} {$i < $count} {incr i} {
+    set slab [lindex $slabs $i]
+    set ends 0
+    set sx 0
+    set nearest ""
+    foreach inst $slab {
+      incr ends [end_flop $inst]
+      lassign [centre $inst] x y
+      incr sx $x
+      if {$nearest eq "" || $y < $nearest} { set nearest $y }
+    }
+    if {$ends > 0} { continue }
+    set middle [list [expr {$sx / [llength $slab]}] $nearest]
+    set best ""
+    for {set j 0} {$j < $count} {incr j} {
+      if {$j == $i} { continue }
+      foreach inst [lindex $slabs $j] {
+        if {![end_flop $inst]} { continue }
+        set distance [gap [centre $inst] $middle]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $j $inst] }
+      }
+    }
+    if {$best eq ""} { continue }
+    lassign $best - j inst
+    lset slabs $j [lsearch -all -inline -not -exact [lindex $slabs $j] $inst]
+    lset slabs $i [concat $slab [list $inst]]
+    puts "slab $i on $root has no reset flop and takes [string map {\\ {}} [$inst getName]] from slab $j"
+  }
+  foreach slab $slabs {
     lappend chains [list $root [end_clear [walk_slab $slab $band]]]
   }
 }
@@ -527,7 +576,7 @@ while 1 {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend sinks [concat [centre [$iterm getInst]] [list $iterm]]
+      lappend sinks [concat [location [$iterm getInst]] [list $iterm]]
     }
   }
   if {[llength $sinks] <= $scan_enable_fanout} {

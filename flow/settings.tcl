@@ -57,6 +57,7 @@ set bounded_inputs {rst_n cfg_rst_n scan_in*}
 
 # FLOORPLAN
 set utilization 0.48
+set plan_script plan_landscape.tcl
 # Placed area (cells, taps, repair and scan-enable buffers) over the netlist's
 # area with scan flops, as measured at the trial placement
 set placement_growth 1.10
@@ -69,6 +70,10 @@ set input_strip_width 12.0
 set sram_column_channel 12.0
 set sram_column_channel_min 6.0
 set sram_row_channel 1.6
+# MY, or R180, which also turns the pins east
+set sram_orientations {MY R180}
+# Array ends where a macro's outward pins get a channel of their own
+set sram_end_channels {}
 set macro_halo 2.0
 set region_gap 2.16
 set region_density {north 0.75 ring 0.75 interp_r 0.70 interp_b 0.70 east 0.70 input 0.60}
@@ -90,6 +95,19 @@ set unit_patterns {
   interp_b {{u_bilinear?g_interp\[[13]\]?*}}
   east     {u_fringe?* u_axis_out?*}
   input    {u_axis_in?* u_line_buffer?s2_data*}
+}
+
+# Regions against each other
+set region_arrangement {
+  window_r north_of window_b
+  interp_r east_of  window_r
+  interp_b east_of  window_b
+  interp_r north_of interp_b
+  north    north_of window_r
+  ring     south_of window_b
+  east     east_of  interp_r
+  east     east_of  north
+  input    west_of  window_r
 }
 
 # Pin edges and layers
@@ -143,3 +161,11 @@ set spare_cluster_span 4.5
 set place_density 0.62
 set ocv_derate 0.05
 set macro_derate 0.10
+
+# OUTLINES
+# OUTLINE=portrait selects the portrait derivative, whose settings replace
+# these where they differ (flow/settings_portrait.tcl).
+set outline [env_or OUTLINE ""]
+if {$outline ne ""} {
+  source [file join [file dirname [info script]] settings_$outline.tcl]
+}

@@ -4,16 +4,19 @@
 # negative slack. Each endpoint is taken with its worst path and given the
 # first class that it matches:
 #   m_axis_tready      paths from the output stream's ready input
+#   s_axis_tready      paths into the input stream's ready output or the
+#                      register that drives it
 #   gate enables       paths into a clock gate's enable
 #   other ports        paths from or to any other port
 #   SRAM to window     paths from a register file macro
 #   rf_read            paths into the window's tap data registers from outside the window
+#   FIFO credit        paths from the output FIFO into the sequencer
 #   taps to interp     paths from the window into the interpolators
 #   coordinate gen     paths from or into the coordinate generator
 #   others
 # The units come from the floorplan's unit patterns (flow/settings.tcl).
-set timing_classes {m_axis_tready {gate enables} {other ports} {SRAM to window} rf_read {taps to interp}
-                    {coordinate gen} others}
+set timing_classes {m_axis_tready s_axis_tready {gate enables} {other ports} {SRAM to window} rf_read
+                    {FIFO credit} {taps to interp} {coordinate gen} others}
 
 proc pin_owner {pin} {
   if {[sta::Pin_is_top_level_port $pin]} { return "" }
@@ -24,8 +27,12 @@ proc timing_class {start end} {
   set start_cell [pin_owner $start]
   set end_cell [pin_owner $end]
   if {$start_cell eq "" && [get_full_name $start] eq "m_axis_tready"} { return m_axis_tready }
+  if {($end_cell eq "" && [get_full_name $end] eq "s_axis_tready") ||
+      ($end_cell ne "" && [string match {u_axis_in?s_axis_tready*} [get_full_name $end_cell]])} {
+    return s_axis_tready
+  }
   if {$end_cell ne "" && [string match ICG* [get_property $end_cell ref_name]] &&
-      [get_property $end ref_name] eq "ENA"} {
+      [get_property $end name] eq "ENA"} {
     return "gate enables"
   }
   if {$start_cell eq "" || $end_cell eq ""} { return "other ports" }
@@ -34,6 +41,10 @@ proc timing_class {start end} {
   set end_unit [name_unit [get_full_name $end_cell]]
   set window {window_r window_b}
   if {$end_unit in $window && $start_unit ni $window} { return rf_read }
+  if {[string match u_axis_out?* [get_full_name $start_cell]] &&
+      [string match u_sequencer?* [get_full_name $end_cell]]} {
+    return "FIFO credit"
+  }
   if {$start_unit in $window && $end_unit in {interp_r interp_b}} { return "taps to interp" }
   if {[string match u_coord_gen* [get_full_name $start_cell]] ||
       [string match u_coord_gen* [get_full_name $end_cell]]} {
