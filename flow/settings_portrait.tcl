@@ -47,6 +47,9 @@ set pin_plan {
 # Pins on the west and east edges stay below the array.
 set pins_below_macros {west east}
 
+# PLACEMENT
+set root_gate_central 1
+
 # SCAN
 # The chains start and end near the scan pins on the east edge.
 set scan_pin_edge east
