@@ -423,11 +423,14 @@ check-handoff-model: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/model_$(mo
 
 check-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK)/constraints_$(mode).txt)
 
-# The M9 supply pins are held to the pairs of the integration notes' IR drop table.
+# The M9 supply pins are held to the pairs of the integration notes' IR drop table, the portrait
+# derivative's to its own table, and the signal pins to the outline's pin plan.
+HANDOFF_LEF_OPTIONS := $(if $(OUTLINE),--settings flow/settings.tcl --settings flow/settings_$(OUTLINE).tcl \
+	--section 'Portrait IR drop')
 check-handoff-lef: $(HANDOFF)/$(TOP).lef $(FLOW_BUILD)/final.def doc/integration.rst checks/check_handoff_lef.py
 	mkdir -p $(HANDOFF_CHECK)
 	python3 checks/check_handoff_lef.py $< --netlist $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
-		--tech $(HANDOFF_TECH_LEF) | tee $(HANDOFF_CHECK)/lef.txt
+		--tech $(HANDOFF_TECH_LEF) $(HANDOFF_LEF_OPTIONS) | tee $(HANDOFF_CHECK)/lef.txt
 
 # The netlist for the chip's LVS against the final netlist, with the supply pins of each master
 # read from the cell and register file abstracts
@@ -493,19 +496,25 @@ test-handoff-arrivals: flow/handoff_arrivals.tcl $(FLOW_BUILD)/final.v $(HANDOFF
 		$(HANDOFF_TEST)/arrivals_shift_ff.log
 
 # The router's own abstract, with every pin under an obstruction of its layer, is refused too.
+# The broken copy's problems, the moved pair and strap, and the router's abstract's problems, for
+# each outline
+HANDOFF_LEF_WRONG := $(if $(OUTLINE),handoff_lef_wrong_$(OUTLINE).txt 24 65.14 65.024 66.624 190,\
+	handoff_lef_wrong.txt 22 80.78 80.664 82.264 186)
 test-handoff-lef: $(HANDOFF)/$(TOP).lef $(HANDOFF_ABSTRACT) $(FLOW_BUILD)/final.def doc/integration.rst
 	mkdir -p $(HANDOFF_TEST)
-	$(call handoff_break,handoff_lef_wrong.txt,$<,$(HANDOFF_TEST)/$(TOP).lef)
+	$(call handoff_break,$(word 1,$(HANDOFF_LEF_WRONG)),$<,$(HANDOFF_TEST)/$(TOP).lef)
 	! python3 checks/check_handoff_lef.py $(HANDOFF_TEST)/$(TOP).lef --netlist $(FLOW_BUILD)/final.v \
-		--def $(FLOW_BUILD)/final.def --tech $(HANDOFF_TECH_LEF) | tee $(HANDOFF_TEST)/lef.log
-	grep -q '^handoff LEF: FAIL 22 problems' $(HANDOFF_TEST)/lef.log
-	grep -q '^  M9 pair at 80.78 um has no VDD pin' $(HANDOFF_TEST)/lef.log
-	grep -q '^  VDD pin at x 80.664 to 82.264 um belongs to no listed M9 pair' $(HANDOFF_TEST)/lef.log
-	grep -q '^  VDD at 80.664 2.151 lies under an obstruction on M9' $(HANDOFF_TEST)/lef.log
+		--def $(FLOW_BUILD)/final.def --tech $(HANDOFF_TECH_LEF) $(HANDOFF_LEF_OPTIONS) | tee $(HANDOFF_TEST)/lef.log
+	grep -q '^handoff LEF: FAIL $(word 2,$(HANDOFF_LEF_WRONG)) problems' $(HANDOFF_TEST)/lef.log
+	grep -q '^  M9 pair at $(word 3,$(HANDOFF_LEF_WRONG)) um has no VDD pin' $(HANDOFF_TEST)/lef.log
+	grep -q '^  VDD pin at x $(word 4,$(HANDOFF_LEF_WRONG)) to $(word 5,$(HANDOFF_LEF_WRONG)) um belongs to no listed M9 pair' \
+		$(HANDOFF_TEST)/lef.log
+	grep -q '^  VDD at $(word 4,$(HANDOFF_LEF_WRONG)) 2.151 lies under an obstruction on M9' $(HANDOFF_TEST)/lef.log
 	! python3 checks/check_handoff_lef.py $(HANDOFF_ABSTRACT) --netlist $(FLOW_BUILD)/final.v \
-		--def $(FLOW_BUILD)/final.def --tech $(HANDOFF_TECH_LEF) | tee $(HANDOFF_TEST)/lef_abstract.log
-	grep -q '^handoff LEF: FAIL 186 problems' $(HANDOFF_TEST)/lef_abstract.log
-	test "$$(grep -c '^  .* lies under an obstruction on M[459]$$' $(HANDOFF_TEST)/lef_abstract.log)" = 186
+		--def $(FLOW_BUILD)/final.def --tech $(HANDOFF_TECH_LEF) $(HANDOFF_LEF_OPTIONS) | tee $(HANDOFF_TEST)/lef_abstract.log
+	grep -q '^handoff LEF: FAIL $(word 6,$(HANDOFF_LEF_WRONG)) problems' $(HANDOFF_TEST)/lef_abstract.log
+	test "$$(grep -c '^  .* lies under an obstruction on M[459]$$' $(HANDOFF_TEST)/lef_abstract.log)" = \
+		$(word 6,$(HANDOFF_LEF_WRONG))
 
 # A power netlist with one supply pin left off
 test-handoff-pg: $(HANDOFF)/$(TOP).pg.v $(FLOW_BUILD)/final.v

@@ -16,10 +16,12 @@ parser = argparse.ArgumentParser()
 parser.add_argument("lef", type=Path, help="the block's abstract")
 parser.add_argument("--netlist", type=Path, required=True, help="for the ports and their directions")
 parser.add_argument("--def", dest="def_file", type=Path, required=True, help="for the die and the layers in use")
-parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"), help="for the pin plan")
+parser.add_argument("--settings", type=Path, action="append",
+                    help="for the pin plan, flow/settings.tcl if not given; a later file's values replace an earlier's")
 parser.add_argument("--limits", type=Path, default=Path("signoff/lionfish_cac.limits.toml"))
 parser.add_argument("--tech", type=Path, required=True, help="technology LEF, for each layer's routing pitch")
 parser.add_argument("--notes", type=Path, default=Path("doc/integration.rst"), help="for the M9 pairs of the IR drop section")
+parser.add_argument("--section", default="IR drop", help="the title of the notes' section with the M9 pairs")
 parser.add_argument("--top", default="lionfish_cac")
 args = parser.parse_args()
 
@@ -29,15 +31,18 @@ def fail(reason):
     sys.exit(1)
 
 
-for path in (args.lef, args.netlist, args.def_file, args.settings, args.limits, args.notes, args.tech):
+args.settings = args.settings or [Path("flow/settings.tcl")]
+for path in (args.lef, args.netlist, args.def_file, *args.settings, args.limits, args.notes, args.tech):
     if not path.is_file():
         fail(f"missing {path}")
 
 # PLAN
-settings = args.settings.read_text()
+# The files are searched from the last, so an outline's settings come before the default's.
+settings = "\n".join(path.read_text() for path in reversed(args.settings))
+settings_names = " and ".join(str(path) for path in args.settings)
 plan = re.search(r"^set pin_plan \{(.*?)^\}", settings, re.M | re.S)
 if not plan:
-    fail(f"no pin_plan in {args.settings}")
+    fail(f"no pin_plan in {settings_names}")
 pin_plan = []
 for line in plan.group(1).splitlines():
     match = re.match(r"\s*(\w+)\s+(\w+)\s+\{(.*)\}", line)
@@ -49,7 +54,7 @@ supply_layer = tomllib.loads(args.limits.read_text())["routing"]["top_supply_lay
 def setting(name):
     match = re.search(rf"^set {name} ([\d.]+)\s*$", settings, re.M)
     if not match:
-        fail(f"no {name} in {args.settings}")
+        fail(f"no {name} in {settings_names}")
     return float(match.group(1))
 
 
@@ -61,8 +66,8 @@ pair_gap = setting("m9_pair_gap")
 # The centre of each pair, from the first column of the table in the IR drop section whose
 # heading starts with PAIR_HEADING.
 def section(text, title):
-    match = re.search(rf"^{re.escape(title)}\n-+\n(.*?)(?=^[^\n]+\n[-=~]{{3,}}\n|\Z)", text, re.M | re.S)
-    return match.group(1) if match else None
+    match = re.search(rf"^{re.escape(title)}\n([-~])\1+\n(.*?)(?=^[^\n]+\n[-=~]{{3,}}\n|\Z)", text, re.M | re.S)
+    return match.group(2) if match else None
 
 
 def pair_centres(text):
@@ -86,9 +91,9 @@ def pair_centres(text):
     return []
 
 
-ir_drop = section(args.notes.read_text(), "IR drop")
+ir_drop = section(args.notes.read_text(), args.section)
 if ir_drop is None:
-    fail(f"no section IR drop in {args.notes}")
+    fail(f"no section {args.section} in {args.notes}")
 pairs = pair_centres(ir_drop)
 if not pairs:
     fail(f"no table headed '{PAIR_HEADING}' in the IR drop section of {args.notes}")
