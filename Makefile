@@ -534,12 +534,14 @@ test-handoff: test-handoff-lef test-handoff-pg test-handoff-arrivals test-handof
 # abstract for layout and the timing models for the clock report. make trial-layout, and a size
 # of the plan from the command line for a trial of it:
 # make trial-global TRIAL=build/trial/size/channel_0.54 TRIAL_CHANNEL=0.54
-# TRIAL_LEF names another abstract, for a diagnostic run into a folder of its own.
+# TRIAL_LEF names another abstract, for a diagnostic run into a folder of its own. OUTLINE=portrait
+# sets the portrait block's three instances side by side, with its own settings and sizes.
 TRIAL := $(BUILD)/trial
 TRIAL_LEF := $(HANDOFF)/$(TOP).lef
 TRIAL_MODELS := $(foreach corner,ss ff,$(HANDOFF)/$(TOP)_func_$(corner).lib)
 TRIAL_THREADS := 4
-TRIAL_COMMON := trial/settings.tcl trial/procs.tcl
+TRIAL_OUTLINE_SETTINGS := $(if $(OUTLINE),trial/settings_$(OUTLINE).tcl)
+TRIAL_COMMON := trial/settings.tcl trial/procs.tcl $(TRIAL_OUTLINE_SETTINGS)
 TRIAL_TECH := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 TRIAL_OUTPUTS := $(addprefix $(TRIAL)/cac_trial_top.,v spef def odb) $(TRIAL)/layout.txt $(TRIAL)/clock.txt
 pnr_trial = mkdir -p $(TRIAL) && TRIAL_DIR=$(TRIAL) HANDOFF_DIR=$(HANDOFF) BLOCK_LEF=$(TRIAL_LEF) \
@@ -547,7 +549,8 @@ pnr_trial = mkdir -p $(TRIAL) && TRIAL_DIR=$(TRIAL) HANDOFF_DIR=$(HANDOFF) BLOCK
 	trial/$(1).tcl
 
 # The sizes given on the command line, kept in a file that changes only when they do
-TRIAL_SIZES := $(foreach size,WEST_STRIP CHANNEL CORRIDOR NORTH_STRIP SOUTH_STRIP,$(size)=$(TRIAL_$(size)))
+TRIAL_SIZE_NAMES := WEST_STRIP CHANNEL CORRIDOR NORTH_STRIP $(if $(OUTLINE),EAST_STRIP,SOUTH_STRIP)
+TRIAL_SIZES := $(foreach size,$(TRIAL_SIZE_NAMES),$(size)=$(TRIAL_$(size)))
 $(TRIAL)/sizes.txt: FORCE
 	@mkdir -p $(@D)
 	@new=$@.$$$$; echo "$(TRIAL_SIZES)" > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
@@ -556,8 +559,8 @@ $(TRIAL)/sizes.txt: FORCE
 TRIAL_VIEWS := trial_views_$(subst /,_,$(TRIAL))
 STAMP_$(TRIAL_VIEWS) = $(TRIAL_LEF) $(TRIAL_MODELS)
 
-$(TRIAL)/0_netlist.v $(TRIAL)/0_plan.tcl &: trial/top_netlist.py trial/settings.tcl $(call stamp,$(TRIAL_VIEWS)) \
-		$(TRIAL)/sizes.txt
+$(TRIAL)/0_netlist.v $(TRIAL)/0_plan.tcl &: trial/top_netlist.py trial/settings.tcl $(TRIAL_OUTLINE_SETTINGS) \
+		$(call stamp,$(TRIAL_VIEWS)) $(TRIAL)/sizes.txt
 	$(foreach size,$(TRIAL_SIZES),TRIAL_$(size)) python3 trial/top_netlist.py --lef $(TRIAL_LEF) \
 		--settings trial/settings.tcl --netlist $(TRIAL)/0_netlist.v --plan $(TRIAL)/0_plan.tcl
 
@@ -597,13 +600,13 @@ test-trial-straps: trial/check_straps.py trial/break_straps.py trial/straps.py t
 	grep -q '^trial straps: FAIL 1 problems' $(TRIAL_TEST)/straps.log
 	grep -q '^  p1 VDD strap 6 at x .* has no V9 via$$' $(TRIAL_TEST)/straps.log
 
-# The picture of the trial, scaled down for the documents as the README's is
+# The picture of the trial, scaled down for the documents as the README's is, one for each outline
 $(TRIAL)/trial_top.png: trial/save_image.tcl $(TRIAL)/cac_trial_top.def
 	DEF=$(TRIAL)/cac_trial_top.def IMAGE=$@ BLOCK_LEF=$(TRIAL_LEF) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit trial/save_image.tcl
 
 trial-picture: $(TRIAL)/trial_top.png
-	convert $< -resize 640x -colors 64 doc/images/trial_top.png
+	convert $< -resize 640x -colors 64 doc/images/trial_top$(if $(OUTLINE),_$(OUTLINE)).png
 
 trial-global: $(TRIAL)/4_global.odb
 trial-layout: $(TRIAL_OUTPUTS) $(TRIAL)/straps.txt $(TRIAL)/trial_top.png
@@ -617,6 +620,7 @@ trial: trial-layout trial-timing
 # OpenSTA session each, and every check through a top port or an instance pin compared between the
 # two: make trial-timing, and make trial-timing GRADE=g1150
 TRIAL_TIMING := $(TRIAL)/timing
+TRIAL_LABEL := $(or $(GRADE),$(OUTLINE),default)
 TRIAL_TIMING_TOP := $(TRIAL)/cac_trial_top
 TRIAL_TIMING_SDC := $(foreach mode,$(HANDOFF_MODES),$(TRIAL_TIMING_TOP)_$(mode).sdc)
 
@@ -665,7 +669,7 @@ trial_timing_models = $(wildcard $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/
 define trial_timing_compare
 $(TRIAL_TIMING)/compare_$(1).txt: trial/compare.py $(call trial_timing_tables,flat,$(1)) \
 		$(if $(call trial_timing_models,$(1)),$(call trial_timing_tables,hierarchical,$(1)) $(call trial_timing_latency,$(1)))
-	python3 trial/compare.py --mode $(1) --grade $(or $(GRADE),default) --flat $(call trial_timing_tables,flat,$(1)) \
+	python3 trial/compare.py --mode $(1) --grade $(TRIAL_LABEL) --flat $(call trial_timing_tables,flat,$(1)) \
 		$(if $(call trial_timing_models,$(1)),--hierarchical $(call trial_timing_tables,hierarchical,$(1)) \
 		--latency $(call trial_timing_latency,$(1)),--not-run "no $(1) timing models in $(HANDOFF)") \
 		--out $$(basename $$@).table 2>&1 | tee $$(basename $$@).log
@@ -684,11 +688,11 @@ test-trial-timing: trial/break_table.py trial/compare.py tests/cases/trial_timin
 		$(foreach view,hierarchical flat,$(call trial_timing_tables,$(view),func))
 	rm -rf $(TRIAL_TIMING_TEST) && mkdir -p $(TRIAL_TIMING_TEST)
 	python3 trial/break_table.py tests/cases/trial_timing_wrong.txt $(TRIAL_TIMING) $(TRIAL_TIMING_TEST)
-	! python3 trial/compare.py --mode func --grade $(or $(GRADE),default) \
+	! python3 trial/compare.py --mode func --grade $(TRIAL_LABEL) \
 		--hierarchical $(subst $(TRIAL_TIMING)/,$(TRIAL_TIMING_TEST)/,$(call trial_timing_tables,hierarchical,func)) \
 		--flat $(subst $(TRIAL_TIMING)/,$(TRIAL_TIMING_TEST)/,$(call trial_timing_tables,flat,func)) \
 		--out $(TRIAL_TIMING_TEST)/compare_func.table 2>&1 | tee $(TRIAL_TIMING_TEST)/compare_func.log
-	grep -q '^trial timing func $(or $(GRADE),default): FAIL 2 checks' $(TRIAL_TIMING_TEST)/compare_func.log
+	grep -q '^trial timing func $(TRIAL_LABEL): FAIL 2 checks' $(TRIAL_TIMING_TEST)/compare_func.log
 	grep -q '^  p1/cfg_sdi hold slack' $(TRIAL_TIMING_TEST)/compare_func.log
 	grep -q '^  p2_m_axis_tready is missing from the hierarchical setup table' $(TRIAL_TIMING_TEST)/compare_func.log
 

@@ -11,7 +11,7 @@ TOLERANCE = 2.0  # ps
 
 parser = argparse.ArgumentParser(description="compares the trial top's hierarchical and flat timing check by check")
 parser.add_argument("--mode", required=True)
-parser.add_argument("--grade", required=True, help="the grade's name in the result line")
+parser.add_argument("--grade", required=True, help="the grade's or the outline's name in the result line")
 parser.add_argument("--hierarchical", type=Path, nargs=2, metavar=("SETUP", "HOLD"))
 parser.add_argument("--not-run", help="why the hierarchical analysis did not run")
 parser.add_argument("--flat", type=Path, nargs=2, required=True, metavar=("SETUP", "HOLD"))
@@ -150,7 +150,7 @@ def read_latency(path):
         return list(csv.DictReader(stream, delimiter="\t"))
 
 
-# The east edge's tightest input, the stream's sink ready, of each pipe
+# The tightest input, the stream's sink ready, of each pipe
 lines += ["", "\t".join(["port", "setup hierarchical", "setup flat", "hold hierarchical", "hold flat"])]
 for pipe in ("p0", "p1", "p2"):
     name = f"{pipe}_m_axis_tready"

@@ -49,8 +49,8 @@ lassign $die die_width die_height
 set record [open $trial_dir/layout.txt w]
 puts $record [format "die %.3f x %.3f um (%.0f um2), abstract %s" $die_width $die_height \
                 [expr {$die_width * $die_height}] $block_lef]
-puts $record [format "west strip %.3f um, channels %.3f um, corridor %.3f um, north strip %.3f um, south strip %.3f um" \
-                $west_strip $channel $corridor $north_strip $south_strip]
+set size_text [lmap name $plan_sizes {format "%s %.3f um" [string map {_ " " channel channels} $name] [set $name]}]
+puts $record [join $size_text ", "]
 foreach pipe $pipes {
   set inst [$block findInst $pipe]
   lassign [$inst getLocation] x y

@@ -19,8 +19,8 @@ set row_height 0.27
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "die %.3f x %.3f um, west strip %.3f, channel %.3f, corridor %.3f, north strip %.3f, south strip %.3f" \
-        $die_width $die_height $west_strip $channel $corridor $north_strip $south_strip]
+set size_text [lmap name $plan_sizes {format "%s %.3f" [string map {_ " "} $name] [set $name]}]
+puts [format "die %.3f x %.3f um, %s" $die_width $die_height [join $size_text ", "]]
 
 # INSTANCES
 foreach {pipe origin} $origins {

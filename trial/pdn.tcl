@@ -14,11 +14,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails in every row, joined by an M3 strap pair in the west strip and by M5
-# strap pairs in the corridor, and the channels' rails reach both. Only the
-# corridor's straps rise to Pad, since a stack in the west strip would come
-# nearer the blocks' M8 and M9 obstructions than their spacing allows. The
-# Pad straps run over the whole die and so cross the blocks' M9 straps too.
+# Rails in every row, joined by the plan's M3 strap pairs and by M5 strap
+# pairs in its stack band. Only the M5 pairs rise to Pad: the other bands
+# are too narrow for a stack to keep clear of the blocks' M8 and M9
+# obstructions. The Pad straps run over the whole die and so cross the
+# blocks' M9 straps too.
 define_pdn_grid -name top -voltage_domains CORE -pins Pad
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
@@ -29,17 +29,20 @@ proc strap_pair {layer width gap x} {
   add_pdn_stripe -grid top -layer $layer -width $width -spacing $gap -pitch [expr {4 * $width + 2 * $gap}] \
     -offset $offset -number_of_straps 1 -starts_with POWER
 }
-strap_pair M3 $m3_strap_width $m3_strap_gap [expr {$west_strip / 2.0}]
-# The corridor's pairs stand at least stack_clearance from the blocks' east
-# edge, because their stacks' M8 and M9 pads run along the blocks' wide M8
-# and M9 obstructions, and the deck asks 1.0 um beside wide metal.
-set corridor_x [expr {$west_strip + $block_width}]
+foreach x $rail_pairs {
+  strap_pair M3 $m3_strap_width $m3_strap_gap $x
+}
+# The M5 pairs stand at least stack_clearance from the blocks' east edge,
+# because their stacks' M8 and M9 pads run along the blocks' wide M8 and M9
+# obstructions, and the deck asks 1.0 um beside wide metal.
+lassign $stack_band band_name band_x band_width
 set pair_width [expr {2 * $m5_strap_width + $m5_strap_gap}]
-set first [expr {$corridor_x + $stack_clearance + $pair_width / 2.0}]
-set last [expr {$corridor_x + $corridor - 0.2 - $pair_width / 2.0}]
+set first [expr {$band_x + $stack_clearance + $pair_width / 2.0}]
+set last [expr {$band_x + $band_width - 0.2 - $pair_width / 2.0}]
 if {$last < $first} {
-  puts [format "Error: a corridor of %.3f um leaves no room for a strap pair %.2f um from the blocks" \
-          $corridor $stack_clearance]
+  set article [expr {[string match {[aeiou]*} $band_name] ? "an" : "a"}]
+  puts [format "Error: %s %s of %.3f um leaves no room for a strap pair %.2f um from the blocks" \
+          $article $band_name $band_width $stack_clearance]
   exit 1
 }
 set pairs [expr {1 + int(($last - $first) / $corridor_strap_pitch)}]

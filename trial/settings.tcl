@@ -53,7 +53,7 @@ set m3_strap_gap 0.288
 set m5_strap_width 0.12
 set m5_strap_gap 0.336
 set corridor_strap_pitch 5.4
-set stack_clearance 1.1 ;# of the corridor's pairs from the blocks' east edge
+set stack_clearance 1.1 ;# of the M5 pairs from the blocks' east edge
 set pad_strap_width 4.0
 set pad_strap_gap 4.0
 
@@ -70,3 +70,11 @@ set repeater_span 70.0
 set min_signal_layer M2
 set max_signal_layer M7
 set routing_adjustment 0.25
+
+# OUTLINES
+# OUTLINE=portrait selects the portrait block's plan, whose settings replace
+# these where they differ (trial/settings_portrait.tcl).
+set outline [env_or OUTLINE ""]
+if {$outline ne ""} {
+  source [file join [file dirname [info script]] settings_$outline.tcl]
+}

@@ -150,7 +150,7 @@ if {[catch {
   close $stream
   puts "trial timing: wrote $latency_out"
 
-  # RING AND EAST PORTS
+  # RING AND SINK READY PORTS
   foreach pipe {p1 p2} {
     report_checks -through [get_pins $pipe/cfg_sdi] -path_delay $side -format full_clock_expanded -digits 2
   }

@@ -20,15 +20,27 @@ def fail(reason):
 
 
 # SETTINGS
+# The outline's settings replace the common ones, as trial/settings.tcl sources them.
 settings = {}
-for line in args.settings.read_text().splitlines():
-    match = re.match(r"^set (\w+) \[env_or (\w+) (\S+)\]", line)
-    if match:
-        settings[match.group(1)] = os.environ.get(match.group(2)) or match.group(3)
-        continue
-    match = re.match(r"^set (\w+) (.+?)\s*(;#.*)?$", line)
-    if match:
-        settings[match.group(1)] = match.group(2)
+
+
+def read_settings(path):
+    if not path.is_file():
+        fail(f"missing {path}")
+    for line in path.read_text().splitlines():
+        match = re.match(r"^set (\w+) \[env_or (\w+) (\S+)\]", line)
+        if match:
+            settings[match.group(1)] = os.environ.get(match.group(2)) or match.group(3)
+            continue
+        match = re.match(r"^set (\w+) (.+?)\s*(;#.*)?$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+
+
+outline = os.environ.get("OUTLINE", "")
+read_settings(args.settings)
+if outline:
+    read_settings(args.settings.with_name(f"settings_{outline}.tcl"))
 
 
 def number(name):
@@ -48,7 +60,6 @@ west_strip = number("west_strip")
 channel = number("channel")
 corridor = number("corridor")
 north_strip = number("north_strip")
-south_strip = number("south_strip")
 span = number("repeater_span")
 design = settings["design"]
 block_cell = settings["block_cell"]
@@ -93,48 +104,53 @@ for name in ("clk", "rst_n", "scan_en", "cfg_clk", "cfg_rst_n", "cfg_load", "cfg
         fail(f"the abstract has no pin {name}")
 
 # OUTLINE
+# The landscape block stacks north to south with the ring corridor on the east, the portrait block
+# stands west to east with the corridor along the south edges. Both keep every instance origin on
+# 0.432 um in x and 2.16 um in y, so that the block's M4 and M5 pins meet the top's tracks.
 if not multiple(west_strip, 0.432):
     fail(f"west strip {west_strip} um is no multiple of 0.432 um")
-if not multiple(south_strip, 2.16):
-    fail(f"south strip {south_strip} um is no multiple of 2.16 um")
-if not multiple(block_height + channel, 2.16):
-    fail(f"channel {channel} um puts the next instance off the 2.16 um grid")
-if not multiple(north_strip, 0.27) or not multiple(corridor, 0.054):
-    fail("the north strip must be whole rows and the corridor whole sites")
-origin_x = west_strip
+sizes = {"west_strip": west_strip, "channel": channel, "corridor": corridor, "north_strip": north_strip}
 origins = {}
-for index, pipe in enumerate(pipes):
-    origins[pipe] = (origin_x, south_strip + (len(pipes) - 1 - index) * (block_height + channel))
-die_width = west_strip + block_width + corridor
-die_height = origins[pipes[0]][1] + block_height + north_strip
-corridor_x = origin_x + block_width
+if outline == "portrait":
+    east_strip = number("east_strip")
+    sizes["east_strip"] = east_strip
+    if not multiple(block_width + channel, 0.432):
+        fail(f"channel {channel} um puts the next instance off the 0.432 um grid")
+    if not multiple(corridor, 2.16):
+        fail(f"corridor {corridor} um is no multiple of 2.16 um")
+    if not multiple(north_strip, 0.27) or not multiple(east_strip, 0.054):
+        fail("the north strip must be whole rows and the east strip whole sites")
+    for index, pipe in enumerate(pipes):
+        origins[pipe] = (west_strip + index * (block_width + channel), corridor)
+    die_width = origins[pipes[-1]][0] + block_width + east_strip
+    die_height = corridor + block_height + north_strip
+    rail_pairs = [west_strip / 2] + [origins[pipe][0] + block_width + channel / 2 for pipe in pipes[:-1]]
+    stack_band = ("east strip", die_width - east_strip, east_strip)
+else:
+    south_strip = number("south_strip")
+    sizes["south_strip"] = south_strip
+    if not multiple(south_strip, 2.16):
+        fail(f"south strip {south_strip} um is no multiple of 2.16 um")
+    if not multiple(block_height + channel, 2.16):
+        fail(f"channel {channel} um puts the next instance off the 2.16 um grid")
+    if not multiple(north_strip, 0.27) or not multiple(corridor, 0.054):
+        fail("the north strip must be whole rows and the corridor whole sites")
+    for index, pipe in enumerate(pipes):
+        origins[pipe] = (west_strip, south_strip + (len(pipes) - 1 - index) * (block_height + channel))
+    die_width = west_strip + block_width + corridor
+    die_height = origins[pipes[0]][1] + block_height + north_strip
+    rail_pairs = [west_strip / 2]
+    stack_band = ("corridor", west_strip + block_width, corridor)
 row = 0.27
-
 
 def pin_at(pipe, name):
     x, y = origins[pipe]
     return (x + pins[name]["x"], y + pins[name]["y"])
 
 
-def below(pipe):
-    """The y range of the channel or strip under an instance."""
-    y = origins[pipe][1]
-    return (y - (channel if pipe != pipes[-1] else south_strip), y)
-
-
-def above(pipe):
-    y = origins[pipe][1] + block_height
-    return (y, y + (channel if pipe != pipes[0] else north_strip))
-
-
 def middle(band):
     return (band[0] + band[1]) / 2
 
-
-# Vertical lanes of the ring corridor, west to east
-lane_names = ["cfg_clk", "cfg_rst_n", "cfg_load", "scan_en", "link0", "link1", "link2"]
-lanes = {name: corridor_x + 0.8 + (corridor - 1.2) * (index + 0.5) / len(lane_names)
-         for index, name in enumerate(lane_names)}
 
 # NETLIST
 ports = []     # (name, direction, layer, x, y)
@@ -183,11 +199,15 @@ def repeaters_on(net, points, prefix, count=None):
     return net
 
 
+# Most of the portrait plan's west pins face a channel, so their buffers keep the east pins' distance.
+west_gap = 0.4 if outline == "portrait" else 0.5 * west_strip
+
+
 def pin_buffer_place(pipe, name):
     x, y = pin_at(pipe, name)
     edge = pins[name]["edge"]
     if edge == "west":
-        return (x - 0.5 * west_strip, y)
+        return (x - west_gap, y)
     if edge == "east":
         return (x + 0.4, y)
     if edge == "north":
@@ -240,119 +260,264 @@ def port_bus(names):
 
 
 # STREAM PORTS
+# Each stream pin gets a port on the die edge that it faces, straight across from it.
+stream_edges = ("north", "south") if outline == "portrait" else ("west", "east")
+along = "x" if outline == "portrait" else "y"
 for pipe in pipes:
-    for name in sorted(pins, key=lambda n: (pins[n]["edge"], pins[n]["y"])):
+    for name in sorted(pins, key=lambda n: (pins[n]["edge"], pins[n][along])):
         pin = pins[name]
-        if pin["edge"] not in ("west", "east"):
+        if pin["edge"] not in stream_edges:
             continue
         x, y = pin_at(pipe, name)
         port = f"{pipe}_{name}"
-        port_x = 0.0 if pin["edge"] == "west" else die_width
-        top_port(port, pin["direction"], pin["layer"], port_x, y)
+        port_x = {"west": 0.0, "east": die_width}.get(pin["edge"], x)
+        port_y = {"south": 0.0, "north": die_height}.get(pin["edge"], y)
+        top_port(port, pin["direction"], pin["layer"], port_x, port_y)
         if pin["direction"] == "INPUT":
             in_buffer(pipe, name, port)
         else:
             port_drivers.append((port, out_buffer(pipe, name)))
 
-# CORE CLOCK, RESET AND SCAN PORTS
-# Each pipe's own ports come out on the west edge inside the channel under
-# its instance, the last pipe's on the south edge straight under its pins.
-for pipe in pipes:
-    own = [n for n in pins if pins[n]["edge"] == "south" and n != "scan_en"]
-    own.sort(key=lambda n: pins[n]["x"])
-    band = below(pipe)
-    for index, name in enumerate(own):
-        x, y = pin_at(pipe, name)
-        port = f"{pipe}_{name}"
-        if pipe == pipes[-1]:
-            top_port(port, pins[name]["direction"], pins[name]["layer"], x, 0.0)
-            points = [(x, 0.0), (x, y)]
-        else:
-            lane_y = band[0] + (band[1] - band[0]) * (index + 1) / (len(own) + 1)
-            top_port(port, pins[name]["direction"], "M4", 0.0, lane_y)
-            points = [(0.0, lane_y), (x, lane_y), (x, y)]
-        prefix = f"{pipe}_rep_{bit_name(name)}"
-        if pins[name]["direction"] == "INPUT":
-            in_buffer(pipe, name, repeaters_on(port, points, prefix))
-        else:
-            end = repeaters_on(out_buffer(pipe, name), list(reversed(points)), prefix)
-            port_drivers.append((port, end))
 
-# SETTINGS RING
-# The ring's inputs come in on the north edge over the first instance's pins,
-# and its output, the clock and scan_en over the corridor. The fan-out to the
-# lower instances runs down the corridor and west along each channel.
-north_y = middle(above(pipes[0]))
-for name in ("cfg_rst_n", "cfg_load", "cfg_sdi"):
-    x, y = pin_at(pipes[0], name)
-    top_port(name, "INPUT", "M5", x, die_height)
-    in_buffer(pipes[0], name, name)
+def landscape_nets():
+    def below(pipe):
+        """The y range of the channel or strip under an instance."""
+        y = origins[pipe][1]
+        return (y - (channel if pipe != pipes[-1] else south_strip), y)
 
+    def above(pipe):
+        y = origins[pipe][1] + block_height
+        return (y, y + (channel if pipe != pipes[0] else north_strip))
 
-def chain_tree(name, lane, first):
-    """A trunk down the lane from the point first, with a branch west at each band to that band's pin."""
-    net = name
-    points = [first, (lane, first[1])]
+    # Vertical lanes of the ring corridor, west to east
+    corridor_x = west_strip + block_width
+    lane_names = ["cfg_clk", "cfg_rst_n", "cfg_load", "scan_en", "link0", "link1", "link2"]
+    lanes = {name: corridor_x + 0.8 + (corridor - 1.2) * (index + 0.5) / len(lane_names)
+             for index, name in enumerate(lane_names)}
+
+    # CORE CLOCK, RESET AND SCAN PORTS
+    # Each pipe's own ports come out on the west edge inside the channel under
+    # its instance, the last pipe's on the south edge straight under its pins.
     for pipe in pipes:
-        if pipe == pipes[0] and pins[name]["edge"] == "north":
-            continue
-        y = middle(above(pipe) if pins[name]["edge"] == "north" else below(pipe))
-        x, _ = pin_at(pipe, name)
-        points.append((lane, y))
-        net = repeaters_on(net, points, f"{name}_rep")
-        in_buffer(pipe, name, repeaters_on(net, [(lane, y), (x, y), pin_buffer_place(pipe, name)], f"{pipe}_{name}_rep"))
-        points = [(lane, y)]
+        own = [n for n in pins if pins[n]["edge"] == "south" and n != "scan_en"]
+        own.sort(key=lambda n: pins[n]["x"])
+        band = below(pipe)
+        for index, name in enumerate(own):
+            x, y = pin_at(pipe, name)
+            port = f"{pipe}_{name}"
+            if pipe == pipes[-1]:
+                top_port(port, pins[name]["direction"], pins[name]["layer"], x, 0.0)
+                points = [(x, 0.0), (x, y)]
+            else:
+                lane_y = band[0] + (band[1] - band[0]) * (index + 1) / (len(own) + 1)
+                top_port(port, pins[name]["direction"], "M4", 0.0, lane_y)
+                points = [(0.0, lane_y), (x, lane_y), (x, y)]
+            prefix = f"{pipe}_rep_{bit_name(name)}"
+            if pins[name]["direction"] == "INPUT":
+                in_buffer(pipe, name, repeaters_on(port, points, prefix))
+            else:
+                end = repeaters_on(out_buffer(pipe, name), list(reversed(points)), prefix)
+                port_drivers.append((port, end))
+
+    # SETTINGS RING
+    # The ring's inputs come in on the north edge over the first instance's pins,
+    # and its output, the clock and scan_en over the corridor. The fan-out to the
+    # lower instances runs down the corridor and west along each channel.
+    north_y = middle(above(pipes[0]))
+    for name in ("cfg_rst_n", "cfg_load", "cfg_sdi"):
+        x, y = pin_at(pipes[0], name)
+        top_port(name, "INPUT", "M5", x, die_height)
+        in_buffer(pipes[0], name, name)
+
+    def chain_tree(name, lane, first):
+        """A trunk down the lane from the point first, with a branch west at each band to that band's pin."""
+        net = name
+        points = [first, (lane, first[1])]
+        for pipe in pipes:
+            if pipe == pipes[0] and pins[name]["edge"] == "north":
+                continue
+            y = middle(above(pipe) if pins[name]["edge"] == "north" else below(pipe))
+            x, _ = pin_at(pipe, name)
+            points.append((lane, y))
+            net = repeaters_on(net, points, f"{name}_rep")
+            in_buffer(pipe, name, repeaters_on(net, [(lane, y), (x, y), pin_buffer_place(pipe, name)],
+                                               f"{pipe}_{name}_rep"))
+            points = [(lane, y)]
+
+    for name in ("cfg_rst_n", "cfg_load"):
+        x, _ = pin_at(pipes[0], name)
+        chain_tree(name, lanes[name], (x, north_y))
+
+    top_port("scan_en", "INPUT", "M5", lanes["scan_en"], die_height)
+    chain_tree("scan_en", lanes["scan_en"], (lanes["scan_en"], die_height))
+
+    # Ring links: each instance's cfg_sdo runs east above it, down the corridor
+    # and west along the channel under it to the next instance's cfg_sdi. The
+    # last one runs up the corridor to the top's cfg_sdo.
+    for index, pipe in enumerate(pipes):
+        x, y = pin_at(pipe, "cfg_sdo")
+        lane = lanes[f"link{index}"]
+        start = out_buffer(pipe, "cfg_sdo")
+        band_y = middle(above(pipe))
+        if index + 1 < len(pipes):
+            after = pipes[index + 1]
+            target_x, _ = pin_at(after, "cfg_sdi")
+            target_y = middle(above(after))
+            points = [(x, band_y), (lane, band_y), (lane, target_y), (target_x, target_y),
+                      pin_buffer_place(after, "cfg_sdi")]
+            in_buffer(after, "cfg_sdi", repeaters_on(start, points, f"ring_rep_{pipe}_{after}"))
+        else:
+            points = [(x, band_y), (lane, band_y), (lane, die_height)]
+            top_port("cfg_sdo", "OUTPUT", "M5", lane, die_height)
+            port_drivers.append(("cfg_sdo", repeaters_on(start, points, f"ring_rep_{pipe}_out")))
+
+    # SETTINGS CLOCK
+    # The root stands in the corridor at the middle instance's north edge. Every
+    # branch has the same number of stages over about the same length of wire:
+    # a shorter branch runs down the corridor and back before it turns west, so
+    # the three pins see about the same insertion.
+    lane = lanes["cfg_clk"]
+    root_y = middle(above(pipes[1]))
+    top_port("cfg_clk", "INPUT", "M5", lane, die_height)
+    root_net = repeaters_on("cfg_clk", [(lane, die_height), (lane, root_y)], "cfg_clk_rep")
+    add_cell(repeater, "cfg_clk_root", root_net, "cfg_clk_root_y", lane, root_y)
+    branches = {}
+    for pipe in pipes:
+        x, _ = pin_at(pipe, "cfg_clk")
+        y = middle(above(pipe))
+        branches[pipe] = [(lane, root_y), (lane, y), (x, y), pin_buffer_place(pipe, "cfg_clk")]
+    longest = max(path_length(points) for points in branches.values())
+    stages = max(0, math.ceil(longest / span) - 1)
+    for pipe, points in branches.items():
+        detour = (longest - path_length(points)) / 2.0
+        if detour > 1.0:
+            turn = max(y for _, y in points[:2]) - detour
+            points = [points[0], (lane, turn)] + points
+        in_buffer(pipe, "cfg_clk", repeaters_on("cfg_clk_root_y", points, f"{pipe}_cfg_clk_rep", stages))
 
 
-for name in ("cfg_rst_n", "cfg_load"):
-    x, _ = pin_at(pipes[0], name)
-    chain_tree(name, lanes[name], (x, north_y))
+def portrait_nets():
+    def band(pipe, edge):
+        """The x range of the strip or channel on the west or east side of an instance."""
+        x = origins[pipe][0]
+        if edge == "west":
+            return (x - (west_strip if pipe == pipes[0] else channel), x)
+        return (x + block_width, x + block_width + (east_strip if pipe == pipes[-1] else channel))
 
-top_port("scan_en", "INPUT", "M5", lanes["scan_en"], die_height)
-chain_tree("scan_en", lanes["scan_en"], (lanes["scan_en"], die_height))
+    def turn(pipe, name):
+        """The x where a net to the pin leaves the corridor."""
+        return middle(band(pipe, pins[name]["edge"]))
 
-# Ring links: each instance's cfg_sdo runs east above it, down the corridor
-# and west along the channel under it to the next instance's cfg_sdi. The
-# last one runs up the corridor to the top's cfg_sdo.
-for index, pipe in enumerate(pipes):
-    x, y = pin_at(pipe, "cfg_sdo")
-    lane = lanes[f"link{index}"]
-    start = out_buffer(pipe, "cfg_sdo")
-    band_y = middle(above(pipe))
-    if index + 1 < len(pipes):
-        after = pipes[index + 1]
-        target_x, _ = pin_at(after, "cfg_sdi")
-        target_y = middle(above(after))
-        points = [(x, band_y), (lane, band_y), (lane, target_y), (target_x, target_y), pin_buffer_place(after, "cfg_sdi")]
-        in_buffer(after, "cfg_sdi", repeaters_on(start, points, f"ring_rep_{pipe}_{after}"))
-    else:
-        points = [(x, band_y), (lane, band_y), (lane, die_height)]
-        top_port("cfg_sdo", "OUTPUT", "M5", lane, die_height)
-        port_drivers.append(("cfg_sdo", repeaters_on(start, points, f"ring_rep_{pipe}_out")))
+    # Horizontal lanes of the corridor, south to north, under the row of the
+    # south pins' buffers
+    lane_names = ["cfg_sdi", "cfg_clk", "cfg_rst_n", "cfg_load", "scan_en", "link0", "link1", "link2"]
+    lanes = {name: row + (corridor - 3 * row) * (index + 0.5) / len(lane_names)
+             for index, name in enumerate(lane_names)}
 
-# SETTINGS CLOCK
-# The root stands in the corridor at the middle instance's north edge. Every
-# branch has the same number of stages over about the same length of wire:
-# a shorter branch runs down the corridor and back before it turns west, so
-# the three pins see about the same insertion.
-lane = lanes["cfg_clk"]
-root_y = middle(above(pipes[1]))
-top_port("cfg_clk", "INPUT", "M5", lane, die_height)
-root_net = repeaters_on("cfg_clk", [(lane, die_height), (lane, root_y)], "cfg_clk_rep")
-add_cell(repeater, "cfg_clk_root", root_net, "cfg_clk_root_y", lane, root_y)
-branches = {}
-for pipe in pipes:
-    x, _ = pin_at(pipe, "cfg_clk")
-    y = middle(above(pipe))
-    branches[pipe] = [(lane, root_y), (lane, y), (x, y), pin_buffer_place(pipe, "cfg_clk")]
-longest = max(path_length(points) for points in branches.values())
-stages = max(0, math.ceil(longest / span) - 1)
-for pipe, points in branches.items():
-    detour = (longest - path_length(points)) / 2.0
-    if detour > 1.0:
-        turn = max(y for _, y in points[:2]) - detour
-        points = [points[0], (lane, turn)] + points
-    in_buffer(pipe, "cfg_clk", repeaters_on("cfg_clk_root_y", points, f"{pipe}_cfg_clk_rep", stages))
+    # CORE CLOCK, RESET AND SCAN PORTS
+    # Each pipe's own ports come out on the north edge over the channel east of
+    # its instance, the last pipe's on the east edge straight across from its
+    # pins. The lanes nearest the instance serve its highest pins, so that no
+    # lane crosses another on its way to a pin.
+    for pipe in pipes:
+        own = [n for n in pins if pins[n]["edge"] == "east" and n != "scan_en"]
+        own.sort(key=lambda n: -pins[n]["y"])
+        low, high = band(pipe, "east")
+        for index, name in enumerate(own):
+            x, y = pin_at(pipe, name)
+            port = f"{pipe}_{name}"
+            if pipe == pipes[-1]:
+                top_port(port, pins[name]["direction"], pins[name]["layer"], die_width, y)
+                points = [(die_width, y), (x, y)]
+            else:
+                lane_x = low + (high - low) * (index + 1) / (len(own) + 1)
+                top_port(port, pins[name]["direction"], "M5", lane_x, die_height)
+                points = [(lane_x, die_height), (lane_x, y), (x, y)]
+            prefix = f"{pipe}_rep_{bit_name(name)}"
+            if pins[name]["direction"] == "INPUT":
+                in_buffer(pipe, name, repeaters_on(port, points, prefix))
+            else:
+                end = repeaters_on(out_buffer(pipe, name), list(reversed(points)), prefix)
+                port_drivers.append((port, end))
+
+    # SETTINGS RING
+    # The ring's ports stand on the west edge at the corridor's west end. Its
+    # nets run east along the corridor and turn north into the strip or channel
+    # beside each pin, since no route passes over the instances' north edges.
+    lane = lanes["cfg_sdi"]
+    x = turn(pipes[0], "cfg_sdi")
+    _, y = pin_at(pipes[0], "cfg_sdi")
+    top_port("cfg_sdi", "INPUT", "M4", 0.0, lane)
+    in_buffer(pipes[0], "cfg_sdi", repeaters_on("cfg_sdi", [(0.0, lane), (x, lane), (x, y),
+                                                              pin_buffer_place(pipes[0], "cfg_sdi")], "cfg_sdi_rep"))
+
+    def fan_out(name):
+        """A trunk east along the name's lane, with a branch north at each instance to its pin."""
+        lane = lanes[name]
+        top_port(name, "INPUT", "M4", 0.0, lane)
+        net = name
+        points = [(0.0, lane)]
+        for pipe in pipes:
+            x = turn(pipe, name)
+            _, y = pin_at(pipe, name)
+            points.append((x, lane))
+            net = repeaters_on(net, points, f"{name}_rep")
+            in_buffer(pipe, name, repeaters_on(net, [(x, lane), (x, y), pin_buffer_place(pipe, name)],
+                                               f"{pipe}_{name}_rep"))
+            points = [(x, lane)]
+
+    for name in ("cfg_rst_n", "cfg_load", "scan_en"):
+        fan_out(name)
+
+    # Ring links: each instance's cfg_sdo runs south beside it, east along the
+    # corridor and north in the next channel to the next instance's cfg_sdi.
+    # The last one runs back west along the corridor to the top's cfg_sdo.
+    for index, pipe in enumerate(pipes):
+        lane = lanes[f"link{index}"]
+        x = turn(pipe, "cfg_sdo")
+        _, y = pin_at(pipe, "cfg_sdo")
+        start = out_buffer(pipe, "cfg_sdo")
+        points = [pin_buffer_place(pipe, "cfg_sdo"), (x, y), (x, lane)]
+        if index + 1 < len(pipes):
+            after = pipes[index + 1]
+            target_x = turn(after, "cfg_sdi")
+            _, target_y = pin_at(after, "cfg_sdi")
+            points += [(target_x, lane), (target_x, target_y), pin_buffer_place(after, "cfg_sdi")]
+            in_buffer(after, "cfg_sdi", repeaters_on(start, points, f"ring_rep_{pipe}_{after}"))
+        else:
+            points.append((0.0, lane))
+            top_port("cfg_sdo", "OUTPUT", "M4", 0.0, lane)
+            port_drivers.append(("cfg_sdo", repeaters_on(start, points, f"ring_rep_{pipe}_out")))
+
+    # SETTINGS CLOCK
+    # The root stands in the corridor under the first channel, about midway
+    # between the west end and the last channel. Every branch has the same
+    # number of stages over about the same length of wire: the shortest runs
+    # east along the corridor and back before it turns north, so the three
+    # pins see about the same insertion.
+    lane = lanes["cfg_clk"]
+    root_x = turn(pipes[1], "cfg_clk")
+    top_port("cfg_clk", "INPUT", "M4", 0.0, lane)
+    root_net = repeaters_on("cfg_clk", [(0.0, lane), (root_x, lane)], "cfg_clk_rep")
+    add_cell(repeater, "cfg_clk_root", root_net, "cfg_clk_root_y", root_x, lane)
+    branches = {}
+    for pipe in pipes:
+        x = turn(pipe, "cfg_clk")
+        _, y = pin_at(pipe, "cfg_clk")
+        branches[pipe] = [(root_x, lane), (x, lane), (x, y), pin_buffer_place(pipe, "cfg_clk")]
+    longest = max(path_length(points) for points in branches.values())
+    stages = max(0, math.ceil(longest / span) - 1)
+    for pipe, points in branches.items():
+        detour = (longest - path_length(points)) / 2.0
+        if detour > 1.0:
+            points = [points[0], (root_x + detour, lane)] + points
+        in_buffer(pipe, "cfg_clk", repeaters_on("cfg_clk_root_y", points, f"{pipe}_cfg_clk_rep", stages))
+
+
+if outline == "portrait":
+    portrait_nets()
+else:
+    landscape_nets()
 
 # An output port takes the net of its last buffer.
 renames = {net: port for port, net in port_drivers}
@@ -383,12 +548,16 @@ args.netlist.parent.mkdir(parents=True, exist_ok=True)
 args.netlist.write_text("\n".join(lines) + "\n")
 
 # PLAN
+# Besides the places, the sizes in the outline's order, the M3 supply pairs' centres and the band
+# whose M5 pairs rise to Pad: its name, west edge and width.
 plan = [f"# Written by trial/top_netlist.py from {args.lef.name}",
         f"set die {{{die_width:.3f} {die_height:.3f}}}",
         f"set block_size {{{block_width:.3f} {block_height:.3f}}}"]
-for name, value in (("west_strip", west_strip), ("channel", channel), ("corridor", corridor),
-                    ("north_strip", north_strip), ("south_strip", south_strip)):
+for name, value in sizes.items():
     plan.append(f"set {name} {value:g}")
+plan.append(f"set plan_sizes {{{' '.join(sizes)}}}")
+plan.append("set rail_pairs {" + " ".join(f"{x:.3f}" for x in rail_pairs) + "}")
+plan.append(f"set stack_band {{{{{stack_band[0]}}} {stack_band[1]:.3f} {stack_band[2]:g}}}")
 plan.append("set origins {" + " ".join(f"{p} {{{x:.3f} {y:.3f}}}" for p, (x, y) in origins.items()) + "}")
 plan.append("set ports {")
 for name, direction, layer, x, y in ports:
