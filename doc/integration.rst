@@ -424,6 +424,65 @@ scan chain of that clock. Hold and slew misses after the change are mended
 with spare buffers only. The change is signed off by its own configuration,
 which keeps the released base layers, pins and outline frozen.
 
+Portrait derivative
+-------------------
+
+The portrait derivative (``lionfish_cac-portrait``) is the same block at
+1.06 GHz for a slot whose stages are stacked north to south. Its netlist is
+the default grade's, and its clocks, modes, budgets, latency, scan chains
+and spare-cell plan are the same, so everything above holds for it but the
+outline, the pins, the grid and the figures below. A chip carries one
+outline or the other; both hand-off cells are named ``lionfish_cac``.
+``make handoff OUTLINE=portrait`` builds its views into
+``build/portrait/handoff``.
+
+The die is 122.580 x 171.450 um (W:H 1:1.399, 21,016 um2). The stream
+enters on the north edge and leaves on the south edge:
+
+=============================================================  ======  ======
+pins                                                           edge    layer
+=============================================================  ======  ======
+``s_axis_*`` (68 in, ``s_axis_tready`` out)                    north   M5
+``m_axis_*`` (68 out, ``m_axis_tready`` in)                    south   M5
+``cfg_*``                                                      west    M4
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     east    M4
+=============================================================  ======  ======
+
+The west and east pins lie below the SRAM array, under y = 121.65 um. The
+nine register files stand in one row across the top of the core under the
+input strip (run record "Portrait floorplan").
+
+Portrait IR drop
+~~~~~~~~~~~~~~~~
+
+The grid has the default's structure, with a pair over each register file
+and each pin channel of the row. The block draws 94.67 mA from each rail
+at full load (estimate), delivered by fourteen M9 pairs (mA for each rail):
+
+==============  =========  =========  ==================================
+M9 pair, x um   VDD        VSS        feeds
+==============  =========  =========  ==================================
+5.32            2.01       2.61       west pin channel, west band
+14.71           10.26      9.93       register file 0
+23.18           9.46       9.54       register file 1
+31.54           1.38       1.44       pin channel of 1 and 2
+39.93           9.75       9.76       register file 2
+48.41           9.74       9.72       register file 3
+56.75           1.82       1.99       pin channel of 3 and 4
+65.14           10.39      10.39      register file 4
+73.62           10.06      9.88       register file 5
+81.98           1.35       1.31       pin channel of 5 and 6
+90.37           9.40       9.31       register file 6
+98.84           9.38       9.40       register file 7
+107.19          0.77       0.61       pin channel of 7 and 8
+115.58          8.89       8.78       register file 8
+total           94.67      94.68
+==============  =========  =========  ==================================
+
+Each pair runs over the full height, and the pairs over the register files
+also feed the logic under them. The worst drop is 5.26 mV (0.75%) on VDD
+and 6.83 mV (0.98%) on VSS.
+
 Not in the block, and not checked
 ---------------------------------
 

@@ -504,6 +504,40 @@ rails, which alternate VDD and VSS every 0.27 um row.
 - Each SRAM column has its own M9 straps over its M4 supply stripes.
 - The supply pins are the M9 straps.
 
+Portrait derivative
+~~~~~~~~~~~~~~~~~~~
+
+The portrait derivative (``lionfish_cac-portrait``) is the same block for a
+slot whose stages are stacked north to south. Its outline and pin edges are
+its own and are given here. The module, the netlist, ``clk`` at 943 ps and
+every other clock, mode, corner, uncertainty, derate, port budget, latency,
+scan plan, spare-cell plan and limit are those of ``lionfish_cac``, whose
+outline and edges above do not change. The derivative is not built at the
+1.15 GHz grade.
+
+The die is 122.580 x 171.450 um (2,270 sites by 635 rows, 21,016 um2), W:H
+1:1.399. The default's die transposed would be 21,037.5 um2 and not a whole
+number of rows, so the height is rounded down to whole rows to stay within
+the 21,037 um2 of the limits.
+
+=============================================================  ======  ==========================
+interface                                                      edge    layer
+=============================================================  ======  ==========================
+``s_axis_*`` (68 in, ``s_axis_tready`` out)                    north   M5
+``m_axis_*`` (68 out, ``m_axis_tready`` in)                    south   M5
+``cfg_*``                                                      west    M4
+``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``     east    M4
+``VDD``, ``VSS``                                               \-      M9 straps over the full height
+=============================================================  ======  ==========================
+
+From north to south the floorplan holds the input strip under the
+``s_axis`` pins, the SRAM array, the window register file (R half west, B
+half east), the R interpolators south-west and the B interpolators
+south-east of it, and the fringe suppressor and output FIFO along the south
+edge. The coordinate generator and the active settings stand west of the
+window, near the ring pins, and the ring's shift, holding and pending
+registers east of it. The west and east pins stay below the SRAM array.
+
 Budgets
 -------
 
