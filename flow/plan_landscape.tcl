@@ -1,8 +1,3 @@
-# LANDSCAPE PLAN
-# Sourced by flow/floorplan.tcl for the default outline, W:H 1.4:1, with the
-# stream running west to east: the die, the SRAM array with its channels,
-# and the regions' boxes.
-
 # PLAN
 # Regions hold their units' cells as grown by repair at the trial placement.
 # East of the array, west to east: the window (R half north, B half south),

@@ -1,23 +1,16 @@
-# PORTRAIT PLAN
-# Sourced by flow/floorplan.tcl for the portrait derivative, W:H 1:1.4, with
-# the stream running north to south: the die, the SRAM array with its
-# channels, and the regions' boxes.
+# PLAN
+# North to south: the input strip under the s_axis pins, the SRAM array, the
+# window (R half west, B half east), the interpolators (R south-west, B
+# south-east), and fringe stage and output FIFO (the east region) along the
+# south edge. The coordinate generator with the active settings (the north
+# region) stands west of the window, near the ring pins, and the ring's
+# registers east of it.
 #
-# North to south: the input strip under the s_axis pins, the register file
-# array, the window (R half west, B half east), the interpolators (R
-# south-west, B south-east), and fringe and output FIFO (the east region)
-# along the south edge at the m_axis pins. The coordinate generator with the
-# active settings (the north region) stands west of the window, near the ring
-# pins, and the ring's shift, holding and pending registers east of it.
-#
-# The array is SRAM_ARRAY's: one row of nine (row) or two rows, five over
-# four (rows). A pair is an MY macro (pins east), a pin channel and an R0
-# macro (pins west); pairs stand back to back, apart by the M1 to M3
-# spacing of the macros' obstructions. The single is R0 and faces a
-# channel of its own at the array's west end. Every channel keeps rows a
-# strap pair wide between the halos, so that the pair over it feeds the
-# register files' clock buffers beside their pins.
-
+# A pair of macros is MY (pins east), a pin channel and R0 (pins west), and
+# pairs stand back to back, apart by the M1 to M3 spacing of the macros'
+# obstructions. The single macro is R0 and faces a channel of its own at the
+# array's west end. Every channel keeps rows a strap pair wide between the
+# halos, so that the pair over it feeds the register files' clock buffers.
 set g $region_gap
 set halo $macro_halo
 set pin_grid 0.048

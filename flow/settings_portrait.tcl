@@ -1,9 +1,3 @@
-# PORTRAIT DERIVATIVE
-# The same netlist laid out for a portrait slot: W:H 1:1.4, the stream in on
-# the north edge and out on the south edge, the ring on the west edge and the
-# core clock, reset and scan on the east edge. Sourced by flow/settings.tcl
-# when OUTLINE is portrait; what is not set here is the default's.
-
 # FLOORPLAN
 # The default's die transposed is not a whole number of rows, so the core
 # height is rounded down to whole rows: die 122.580 x 171.450 um (2,270
