@@ -64,3 +64,8 @@ trial_layout,f20abd4,route,,,,0,0,65722,559,"make trial-layout on both grades: t
 trial_timing,f212cc7,timing,,,,,,65722,559,"make trial-timing on both grades: hierarchical against flat within 0.44 ps (0.45 ps at 1.15 GHz) on 1690 func and 1786 shift checks, none in one analysis only; m_axis_tready -7.9 ps at 870 ps and +14.5 ps at 943 ps at the top's east ports (run record Trial top)"
 release_1_5,38fda4c,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (23 min) and signoff --release (12 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.4's; make handoff, test-handoff, trial and test-trial pass (run record Release 1.5 runs)"
 release_1_5_g1150,38fda4c,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from a second clean clone: make signoff GRADE=g1150 (24 min) and signoff --release (13 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass at 870 ps; DEF, netlist and GDS equal 1.4's; make handoff, test-handoff, trial and test-trial pass (run record Release 1.5 runs)"
+portrait_place_row,023a797,place,17.9,0,-1.9,5,,19765,48416,"make place OUTLINE=portrait, one row of nine: every class positive, rf_read +98.5 ps, overflow 0 in the array and the window; wns is the worst setup slack at placement, hold with ideal clocks; area is the core (run record Portrait floorplan)"
+portrait_place_rows,023a797,place,20.5,0,-1.0,1046,,19765,48209,"make place OUTLINE=portrait SRAM_ARRAY=rows, five over four: every class positive, rf_read +102.6 ps, overflow 977 tracks in the array; not chosen (run record Portrait floorplan)"
+portrait_signoff,a64381d,signoff,31.6,0,11.6,,0,19765,49960,"make signoff OUTLINE=portrait: SIGNOFF PASS lionfish_cac-portrait 29, record matched; insertion 248.1 ps, IR 0.75% VDD 0.98% VSS, 12.84 mW standard cells, own checks pass (run record Layout of the portrait derivative)"
+portrait_eco_trial,a64381d,signoff,31.6,0,11.6,,0,19765,49960,"make eco-metal ECO=tests/cases/eco_trial OUTLINE=portrait and its whole sign-off with --record: SIGNOFF PASS lionfish_cac-eco-portrait 29; 12 spares, no cell moved (run record Layout of the portrait derivative)"
+portrait_trial,4a40fa9,route,,,,0,0,65414,559,"make trial test-trial OUTLINE=portrait: corridor 2.16 um, channels 1.404 um; 0 router violations, 84 of 84 straps joined, hierarchical against flat within 0.50 ps in both modes, ring links +283.1 ps hold at FF, m_axis_tready +15.8 ps at the south ports (run record Trial top)"

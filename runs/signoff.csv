@@ -68,6 +68,29 @@ lionfish_cac-eco-g1150,setup_slack_ns,0.023433
 lionfish_cac-eco-g1150,synth_cells,43775
 lionfish_cac-eco-g1150,timed_endpoints,36978
 lionfish_cac-eco-g1150,wire_length_um,478460
+lionfish_cac-eco-portrait,bench_busy_from_ns,9064
+lionfish_cac-eco-portrait,bench_busy_to_ns,18737
+lionfish_cac-eco-portrait,bench_cycles,44515
+lionfish_cac-eco-portrait,bench_idle_from_ns,10228
+lionfish_cac-eco-portrait,bench_idle_to_ns,14000
+lionfish_cac-eco-portrait,bench_latency_r1,268
+lionfish_cac-eco-portrait,bench_latency_r2,396
+lionfish_cac-eco-portrait,bench_latency_r3,524
+lionfish_cac-eco-portrait,bench_latency_r4,652
+lionfish_cac-eco-portrait,bench_row_cycles,128
+lionfish_cac-eco-portrait,cell_area_um2,6899.26
+lionfish_cac-eco-portrait,core_area_um2,19764.8
+lionfish_cac-eco-portrait,die_area_um2,21016.3
+lionfish_cac-eco-portrait,excepted_endpoints,3612
+lionfish_cac-eco-portrait,exceptions,22
+lionfish_cac-eco-portrait,hold_slack_ns,0.011608
+lionfish_cac-eco-portrait,max_delays_ns,10.943
+lionfish_cac-eco-portrait,period_ns,0.943
+lionfish_cac-eco-portrait,power_mw,66.2755
+lionfish_cac-eco-portrait,setup_slack_ns,0.031641
+lionfish_cac-eco-portrait,synth_cells,42798
+lionfish_cac-eco-portrait,timed_endpoints,36978
+lionfish_cac-eco-portrait,wire_length_um,457519
 lionfish_cac-g1150,bench_busy_from_ns,9064
 lionfish_cac-g1150,bench_busy_to_ns,17988
 lionfish_cac-g1150,bench_cycles,46902
@@ -91,3 +114,26 @@ lionfish_cac-g1150,setup_slack_ns,0.028146
 lionfish_cac-g1150,synth_cells,43663
 lionfish_cac-g1150,timed_endpoints,36972
 lionfish_cac-g1150,wire_length_um,478334
+lionfish_cac-portrait,bench_busy_from_ns,9064
+lionfish_cac-portrait,bench_busy_to_ns,18737
+lionfish_cac-portrait,bench_cycles,44515
+lionfish_cac-portrait,bench_idle_from_ns,10228
+lionfish_cac-portrait,bench_idle_to_ns,14000
+lionfish_cac-portrait,bench_latency_r1,268
+lionfish_cac-portrait,bench_latency_r2,396
+lionfish_cac-portrait,bench_latency_r3,524
+lionfish_cac-portrait,bench_latency_r4,652
+lionfish_cac-portrait,bench_row_cycles,128
+lionfish_cac-portrait,cell_area_um2,6899.26
+lionfish_cac-portrait,core_area_um2,19764.8
+lionfish_cac-portrait,die_area_um2,21016.3
+lionfish_cac-portrait,excepted_endpoints,3612
+lionfish_cac-portrait,exceptions,22
+lionfish_cac-portrait,hold_slack_ns,0.01157
+lionfish_cac-portrait,max_delays_ns,10.943
+lionfish_cac-portrait,period_ns,0.943
+lionfish_cac-portrait,power_mw,66.2667
+lionfish_cac-portrait,setup_slack_ns,0.031641
+lionfish_cac-portrait,synth_cells,42885
+lionfish_cac-portrait,timed_endpoints,36972
+lionfish_cac-portrait,wire_length_um,457142

@@ -606,3 +606,79 @@ What went unchecked
   have none.
 - The east ports' miss at 870 ps is reported, not mended. The trial's port
   budgets are the block's, and a chip would give the top its own.
+
+Portrait derivative
+-------------------
+
+``make trial OUTLINE=portrait`` and ``make test-trial OUTLINE=portrait``
+built the same kind of top from the portrait derivative's hand-off views
+(``build/portrait/handoff``, from its final layout at ``a64381d``) into
+``build/portrait/trial``, 4 threads, on the scripts of ``4a40fa9``. The
+three instances stand west to east, each in R0, so each pipe's stream
+enters from the top's north edge and leaves on its south edge. The north
+edges stay abutted for the upstream block.
+
+.. image:: ../doc/images/trial_top_portrait.png
+   :width: 480
+
+The routed portrait trial, ``p0`` west (``make trial-picture
+OUTLINE=portrait``).
+
+Every ring pin is on its instance's west edge, so the ring runs in a
+corridor along the instances' south edges, between them and the top's
+``m_axis`` ports, with the top's ring ports and ``scan_en`` at its west end.
+Each link and each branch of ``cfg_clk``, ``cfg_rst_n`` and ``cfg_load``
+runs east along a lane of the corridor and turns north into the west strip
+or a channel to its pin; ``cfg_clk``'s branches are balanced. Each pipe's
+``clk``, ``rst_n`` and scan ports come out on the top's north edge over the
+channel east of its instance (``p2``'s in the east strip), as the default
+trial's come out on its abutted west edge.
+
+=============  ========  ===============================================
+size           um        what set it
+=============  ========  ===============================================
+west strip     0.864     at 0.432 no row holds a buffer
+                         (``p0_in_cfg_clk`` 69.64 um from its pin)
+channels       1.404     at 0.972 the global route converged, but each
+                         channel kept one M8 spacing violation between the
+                         neighbouring blocks' obstructions, which the deck
+                         treats as wide metal (1.0 um); 1.404 um is the
+                         next step of the 0.432 um grid
+corridor       2.16      one step of the 2.16 um grid; its global route
+                         has no overflow
+north strip    1.62      at 1.35 no row is left over the instances; at
+                         1.62 one row holds each instance's 69 ``s_axis``
+                         buffers, the farthest 0.66 um from its pin
+east strip     1.89      holds the only M5 pair that rises to Pad, 1.1 um
+                         clear of ``p2``; at 1.836 no pair fits
+=============  ========  ===============================================
+
+The die is 373.302 x 175.230 um (65,414 um2), 3.75% more than the three
+blocks. Results::
+
+    router violations: 0
+    trial straps: PASS 84 straps of 3 instances (VDD 14, VSS 14 each), each with V9 vias of its own net (fewest 10, most 11)
+    trial timing func portrait: PASS 1690 checks within 2 ps (largest 0.50 ps), 210 untimed in both, of 1900
+    trial timing shift portrait: PASS 1786 checks within 2 ps (largest 0.50 ps), 114 untimed in both, of 1900
+
+``make test-trial OUTLINE=portrait`` refused a copy with one strap's vias
+taken out (``p1 VDD strap 6``) and a timing table with two checks broken.
+
+At the top's south ports, setup at SS (worst of the flat and hierarchical
+timing): the ``m_axis`` outputs +218.7 ps (``p0_m_axis_tvalid``) and
+``m_axis_tready`` +15.8 ps (``p0``), +16.3 ps (``p1``) and +19.6 ps
+(``p2``), against +51.5 ps at the block's own pin. As in the default
+trial, the top's buffer beside the pin, its wire and the trial's way of
+counting the budget take the difference; the corridor lies between the
+instances and these ports, and its wire is in these figures. The ring
+links meet hold at FF by +283.1 ps (``p1/cfg_sdi``) and +285.2 ps
+(``p2/cfg_sdi``). The layout stages took 5.5 s together, and each flat
+timing session about two and a half minutes.
+
+Not checked for the portrait trial: its IR drop (only the east strip's M5
+pair rises to Pad, and the west cells are fed over about 370 um of M2
+rails and the channels' M3 pairs), and the merged DRC, LVS and antennas,
+as for the default trial. The channel width is set by the abstract's M8
+obstructions, which carry no design-rule width on M8; a narrower rule
+there would let 0.972 um route. The 1.15 GHz grade has no portrait
+derivative.
