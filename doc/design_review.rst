@@ -578,3 +578,80 @@ serious faults were found.
        0.60 ps, none in one timing only; ``make trial-timing`` shift mode,
        1,786 checks within 0.45 ps on both grades (run records "Hand-off
        shift-mode models" and "Trial top")
+
+Release 1.6
+-----------
+
+Release 1.6 adds the portrait derivative, the same netlist laid out again
+from the floorplan on for a 1:1.4 slot with the stream running north to
+south. Its plan was read against the requirements, the locked limits and
+the kit's register file and technology abstracts before any script, and
+four faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The die is about 171 um tall. A 12 um input strip and a 104 um
+       array of three rows of three leave about 55 um below them, and the
+       window alone needs 6,000 um2 (49 um across the full width), which
+       leaves about 6 um for the interpolators, the fringe stage and the
+       output FIFO (about 1,540 um2 of cells).
+     - high
+     - Two arrays are placed and judged: one row of nine (pairs of R0 and
+       MY macros facing shared pin channels) and two rows of five over
+       four. If neither closes, the floorplan is drawn again from their
+       reports.
+     - Both placed at ``023a797``: overflow 5 tracks (one row) against
+       1,046 (five over four, 977 in the array), every class positive in
+       both, ``rf_read`` +98.5 and +102.6 ps; one row of nine chosen (run
+       record "Portrait floorplan")
+   * - J2
+     - Every ring pin is on its instance's west edge, so ``p0``'s
+       ``cfg_sdo`` passes round ``p0`` to reach ``p1``'s ``cfg_sdi``, and
+       ``cfg_clk``, ``cfg_rst_n`` and ``cfg_load`` reach ``p2`` over about
+       400 um. The north edges abut the demosaic, so nothing can pass
+       north.
+     - high
+     - A ring corridor along the instances' south edges, between them and
+       the top's ``m_axis`` ports, with the top's ring ports at its west
+       end, sized with its repeaters; its wire counts against the output
+       budgets and ``m_axis_tready``.
+     - ``make trial OUTLINE=portrait``: routed with no violation at a
+       2.16 um corridor and 1.404 um channels, all 84 straps joined,
+       hierarchical against flat within 0.50 ps in both modes, ring links
+       +283.1 ps of hold at FF, ``m_axis_tready`` at the top's south ports
+       +15.8 ps at SS (run record "Trial top", section Portrait derivative)
+   * - J3
+     - The default's die transposed is 122.6 x 171.6 um, 21,038 um2, over
+       the locked 21,037 um2; rounding its height up to whole rows gives
+       21,049 um2.
+     - high
+     - The height is rounded down to whole rows: 122.580 x 171.450 um
+       (635 rows, 21,016 um2, 1:1.399). The floorplan check refuses a die
+       over the limit, and a ratio more than 0.5% from 1:1.4, before
+       placement.
+     - The outline check after the floorplan stage stops the flow before
+       the grid; it passes at 21,016.3 um2 and W:H 0.7150, and ``make
+       test-check-floorplan-outline OUTLINE=portrait`` shows it refusing a
+       die one row taller (21,049.4 um2)
+   * - J4
+     - The requirements fix the outline at 1.4:1 with the stream west to
+       east and the ring north. The derivative is 1:1.4 with the stream
+       north to south and the ring west, and sign-off checks only the die
+       area, so nothing would record the change.
+     - medium
+     - The specification gives the derivative's outline and pin edges in a
+       section of their own, the requirements' outline and edges stay
+       those of ``lionfish_cac`` and its 1.15 GHz grade, and the README
+       lists the derivative's targets in a column of its own.
+     - ``make check-floorplan`` and ``make check-handoff-lef`` hold each
+       outline to its own plan; ``make test-check-floorplan-outline``
+       refuses a stream pin on the east edge for each outline, and the
+       specification's section "Portrait derivative"

@@ -5,7 +5,9 @@ Lionfish-CAC is a flat ASAP7 block, 171.612 x 122.580 um, that corrects
 lateral chromatic aberration on a stream of RGB tiles at two pixels per
 cycle. It comes in two speed grades with the same pins, supply straps,
 outline and cycle latency, so the chip takes either with the same abstract:
-the default at 1.06 GHz (943 ps) and a 1.15 GHz grade (870 ps). The SoC places three instances, one per camera pipe. Each
+the default at 1.06 GHz (943 ps) and a 1.15 GHz grade (870 ps). A
+portrait derivative of the default grade has an outline and pins of its
+own (section Portrait derivative). The SoC places three instances, one per camera pipe. Each
 instance is the whole corrector: nine 128 x 64 register files as line
 buffers, a 10-column window register file, the coordinate generator, the R
 and B interpolators and the fringe suppressor. These notes give what the
@@ -482,6 +484,59 @@ total           94.67      94.68
 Each pair runs over the full height, and the pairs over the register files
 also feed the logic under them. The worst drop is 5.26 mV (0.75%) on VDD
 and 6.83 mV (0.98%) on VSS.
+
+Portrait clocks and ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters on the east edge and the root gate stands near the middle of
+the core; ``cfg_clk`` enters on the west edge.
+
+=============  ========  ==========================  ===========================
+clock          period    insertion delay, SS         insertion delay, FF
+=============  ========  ==========================  ===========================
+``clk``        943 ps    248.1 ps, skew 24.2 ps      161.0 ps, skew 23.4 ps
+``cfg_clk``    10 ns     165.6 ps, skew 6.1 ps       111.2 ps, skew 7.4 ps
+=============  ========  ==========================  ===========================
+
+Every port register lies within 30 ps of the mean at SS and FF. The port
+slacks in flat timing of the final layout with the hand-off parasitics
+(``make handoff OUTLINE=portrait``; ps, setup at SS and hold at FF):
+
+=================================  ===========  ===============
+ports                              budget       setup, hold
+=================================  ===========  ===============
+``s_axis_tdata``, ``tuser``,       in 424 ps    +143.7, +12.1
+``tlast``, ``tvalid``
+``m_axis_tready``                  in 424 ps    +51.5, +20.5
+``m_axis_*`` outputs,              out 377 ps   +232.3, +46.7
+``s_axis_tready``
+``cfg_sdi``, ``cfg_load``          in 5 ns      +4,015, +42.0
+``cfg_sdo``                        out 5 ns     +4,619, +138.7
+=================================  ===========  ===============
+
+The functional models agree with flat timing within 0.51 ps and the shift
+models within 0.52 ps, and the stand-alone constraints with sign-off's
+within 0.17 ps. The IR margin above is 1.02% on VSS and 1.25% on VDD of
+the 2%, left to the chip.
+
+Portrait trial top
+~~~~~~~~~~~~~~~~~~
+
+Three instances side by side, west to east in R0, routed with no violation
+from these views (run record "Trial top", section Portrait derivative).
+Every ring pin is on the west edge, and the north edges abut the upstream
+block, so the ring and the fan-out of ``cfg_clk``, ``cfg_rst_n`` and
+``cfg_load`` run in a corridor along the instances' south edges, between
+them and the chip's ``m_axis`` side, fed from the corridor's west end. The
+trial needed a 2.16 um corridor, 1.404 um between instances (the blocks'
+M8 obstructions need 1.0 um of spacing), a 0.864 um west strip, a 1.62 um
+north strip for the input buffers and a 1.89 um east strip for the supply
+stack to Pad. The ring links held hold at FF by +283.1 ps with a buffer
+beside every pin and repeaters on the corridor. ``m_axis_tready`` read
++15.8 ps at the trial's south ports against +51.5 ps at the block's pin,
+and the chip's remedy is the default outline's: deliver it to the input
+of its buffer early by the buffer's delay, or give the block's pin the
+full budget.
 
 Not in the block, and not checked
 ---------------------------------

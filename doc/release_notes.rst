@@ -87,6 +87,87 @@ Weaknesses and misses
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
 
+Release 1.6
+-----------
+
+Release 1.6 adds the portrait derivative ``lionfish_cac-portrait``: the
+default grade's synthesized netlist at 943 ps, laid out again from the
+floorplan on for a slot of W:H 1:1.4 with the stream entering on the north
+edge and leaving on the south edge. The 1.06 GHz and 1.15 GHz grades do not
+change: built from this release's scripts, their final DEF, netlist and
+GDS equal release 1.4's byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+- ``OUTLINE=portrait`` selects the derivative's design description,
+  sign-off configuration (which includes the locked limits unchanged) and
+  settings, and builds in ``build/portrait`` from the netlist in
+  ``build/synth``. Its die is 122.580 x 171.450 um, 635 rows, 21,016 um2.
+- The floorplan stage takes each outline's plan from a script of its own;
+  the default's moved there unchanged. The portrait plan places the nine
+  register files in one row under the input strip, as pairs of MY and R0
+  macros facing 8.37 um pin channels, chosen over five over four by their
+  placements (run record "Portrait floorplan").
+- The floorplan check holds each outline to its own ratio, frozen core, die
+  area limit, pin edges, SRAM orientations, channels and region
+  arrangement, and runs on the floorplan before the grid and placement.
+  ``make test-check-floorplan-outline`` shows it refusing a die one row
+  taller and a stream pin on the east edge.
+- Placement reports its setup endpoints by class, with new classes for
+  ``s_axis_tready`` and the FIFO credit, and the global route's overflow
+  over the SRAM array.
+- The hand-off abstract check takes the outline's pin plan and M9 pair
+  table, and the trial top builds the portrait's three instances west to
+  east with the ring in a corridor along their south edges.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The derivative's whole sign-off at ``a64381d`` ended ``SIGNOFF PASS
+lionfish_cac-portrait: 29 passed`` with its record matched, and every own
+check passed on the same netlist (run record "Layout of the portrait
+derivative"). The release runs from clean checkouts are in the run record
+"Release 1.6 runs".
+
+==============================  ==========================  ==========  ==========
+figure                          aim of the release          default     portrait
+==============================  ==========================  ==========  ==========
+setup, func, SS, 5% OCV         +10 ps at least             +37.8 ps    +31.6 ps
+hold, func, FF                  +10 ps at least             +11.9 ps    +11.6 ps
+register file read slack        reported                    +88.6 ps    +59.2 ps
+clk insertion, SS               250 ps at most              239.8 ps    248.1 ps
+port registers vs mean          30 ps at most               9.1 ps      11.4 ps
+IR drop at full load            1.8% per rail at most       1.35%       0.98%
+SLVT share                      25% at most                 8.2%        8.1%
+idle ratio                      15% at most                 3.4%        3.5%
+placed cells                    53,000 at most              49,820      49,960
+spare cells                     1.5 to 2%                   1.86%       1.92%
+standard-cell power             recorded                    13.33 mW    12.84 mW
+die area                        21,037 um2 at most          21,036 um2  21,016 um2
+==============================  ==========================  ==========  ==========
+
+The derivative's hand-off views pass their checks (models within 0.51 ps
+of flat timing, shift models within 0.52 ps, constraints within 0.17 ps,
+377,577 instances in the power netlist, the abstract's 162 pins on their
+edges and its 14 pairs of supply pins), and each check refuses its wrong
+input. Its trial top routes with no violation and joins all 84 straps, and
+its hierarchical timing agrees with flat timing within 0.50 ps in both
+modes (run record "Trial top"). The ECO trial's change ends ``SIGNOFF PASS
+lionfish_cac-eco-portrait: 29 passed`` on a copy of its final database.
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- At the portrait trial's south ports ``m_axis_tready`` reads +15.8 ps,
+  against +51.5 ps at the block's pin.
+- The portrait trial's IR drop, merged DRC, LVS and antennas were not
+  run, and its pipes' own ports come out on the abutted north edge.
+- Two of the derivative's scan chains end on the west side, so their
+  ``scan_out`` wires cross the core.
+- Five over four was placed, not routed.
+- The weaknesses of release 1.5 stand for all three builds.
+
 Release 1.5
 -----------
 
