@@ -124,11 +124,15 @@ What changed
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-The derivative's whole sign-off at ``a64381d`` ended ``SIGNOFF PASS
-lionfish_cac-portrait: 29 passed`` with its record matched, and every own
-check passed on the same netlist (run record "Layout of the portrait
-derivative"). The release runs from clean checkouts are in the run record
-"Release 1.6 runs".
+Release 1.6 is built from commit ``c2c9150``. From clean checkouts of it
+with an empty ``build/`` and an empty HOME (run record "Release 1.6 runs"),
+``make signoff``, ``make signoff GRADE=g1150`` and ``make signoff
+OUTLINE=portrait`` each ended ``SIGNOFF PASS`` with 28 checks and the
+record matched, and every own check passed; ``--release`` passed on all
+three builds. Both grades' final DEF, netlist and GDS equal release 1.4's
+byte for byte, and the derivative's equal its working build's, whose whole
+sign-off in the working checkout also passed the lock (29 passed, run
+record "Layout of the portrait derivative").
 
 ==============================  ==========================  ==========  ==========
 figure                          aim of the release          default     portrait

@@ -69,3 +69,6 @@ portrait_place_rows,023a797,place,20.5,0,-1.0,1046,,19765,48209,"make place OUTL
 portrait_signoff,a64381d,signoff,31.6,0,11.6,,0,19765,49960,"make signoff OUTLINE=portrait: SIGNOFF PASS lionfish_cac-portrait 29, record matched; insertion 248.1 ps, IR 0.75% VDD 0.98% VSS, 12.84 mW standard cells, own checks pass (run record Layout of the portrait derivative)"
 portrait_eco_trial,a64381d,signoff,31.6,0,11.6,,0,19765,49960,"make eco-metal ECO=tests/cases/eco_trial OUTLINE=portrait and its whole sign-off with --record: SIGNOFF PASS lionfish_cac-eco-portrait 29; 12 spares, no cell moved (run record Layout of the portrait derivative)"
 portrait_trial,4a40fa9,route,,,,0,0,65414,559,"make trial test-trial OUTLINE=portrait: corridor 2.16 um, channels 1.404 um; 0 router violations, 84 of 84 straps joined, hierarchical against flat within 0.50 ps in both modes, ring links +283.1 ps hold at FF, m_axis_tready +15.8 ps at the south ports (run record Trial top)"
+release_1_6,c2c9150,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (26 min) and signoff --release (14 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.4's (run record Release 1.6 runs)"
+release_1_6_g1150,c2c9150,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from a third clean clone: make signoff GRADE=g1150 (23 min) and signoff --release (8 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass; DEF, netlist and GDS equal 1.4's (run record Release 1.6 runs)"
+release_1_6_portrait,c2c9150,signoff,31.6,0,11.6,,0,19765,49960,"portrait derivative from a second clean clone: make signoff OUTLINE=portrait (26 min) and signoff --release (15 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal the working build's; make handoff, test-handoff, trial and test-trial pass (run record Release 1.6 runs)"
