@@ -63,7 +63,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_phase",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=load_in_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -663,13 +663,64 @@ def case_malformed():
     case.write()
 
 
+def case_load_in_reset():
+    rng = random.Random(1111)
+    case = Case("load_in_reset")
+    first = make_settings(rng, 6, 1, 2, reach_x=4)
+    second = make_settings(rng, 3, 2, 1, reach_x=3)
+    third = make_settings(rng, 4, 1, 3, reach_x=2)
+
+    def frame_of(settings):
+        case.frame(random_tiles(rng, settings.frame_tiles, settings.tile_rows))
+
+    case.load(first)
+    frame_of(first)
+    case.drain()
+
+    # two and three loads inside one core reset: the last image loaded is used
+    for images, pulses, phase, gap in [([second], 2, 300, 20), ([third], 3, 700, 0),
+                                       ([first, second], 1, 550, 20),
+                                       ([second, third, first], 1, 150, 0)]:
+        case.wait(40)
+        case.core_reset(phase)
+        for settings in images:
+            case.load(settings, status=0, pulses=pulses)
+        case.core_release(20, (phase * 3) % 1000)
+        case.wait(gap)
+        frame_of(images[-1])
+        case.drain()
+
+    # a load whose edge falls around the fall of rst_n, then one inside the reset; a ring
+    # reset of one cycle first puts the clocks at a known phase
+    shift_ns = (891 + 0.5) * CFG_PERIOD_NS
+    settle_ns = 20.0 - (11.5 * PERIOD_NS + 0.5 * PERIOD_NS)
+    for n, offset_ns in enumerate([-4.0, -2.0, -1.0, 0.0, 1.0, 2.0, 3.0, 4.0, 8.0]):
+        early, late = (third, second) if n % 2 else (second, third)
+        case.wait(40)
+        case.ring_reset(1)
+        case.load(early, mask=0, background=True)
+        cycles = (settle_ns + shift_ns - offset_ns) / PERIOD_NS - 0.5
+        case.wait(int(cycles))
+        case.core_reset(round((cycles - int(cycles)) * 1000) % 1000)
+        case.wait_load()
+        case.load(late, status=0)
+        case.core_release(20, (n * 137) % 1000)
+        frame_of(late)
+        case.drain()
+
+    case.wait(40)
+    case.load(first)
+    case.write()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for name in os.listdir(CASES):
         if name.endswith(".hex"):
             os.remove(os.path.join(CASES, name))
     for build in (case_workload, case_idle, case_stalls, case_reach, case_settings,
-                  case_core_reset, case_ring_reset, case_ring_phase, case_malformed):
+                  case_core_reset, case_ring_reset, case_ring_phase, case_malformed,
+                  case_load_in_reset):
         build()
 
 
