@@ -156,8 +156,13 @@ Second reading
        load, and every frame then leaves uncorrected.
      - high
      - The detector is not reset by the core reset and copies only outside
-       it, so a load during the reset is copied when the reset ends.
-     - ``core_reset`` (a load while ``rst_n`` is low)
+       it. During the reset it follows the toggle and keeps a flag when the
+       toggle moves, so the loads made during the reset are copied once when
+       it ends, the last one winning, whatever their number.
+     - ``core_reset`` (a load while ``rst_n`` is low); ``load_in_reset`` (two
+       and three loads in one core reset, and a load whose edge falls from
+       4 ns before to 8 ns after the fall of ``rst_n`` followed by one in the
+       reset, each then a frame)
    * - R4
      - The last row of a frame arrives with 127 beats, and the next frame
        start is taken as the missing beat, so the new frame is misaligned

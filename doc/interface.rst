@@ -194,8 +194,9 @@ least four ``clk`` cycles.
   cycle is the first one accepted, and the first accepted beat of interest is
   a frame-start beat: every other beat is discarded and sets ``tuser_error``.
 - The ring and its holding register are not affected. A load that arrived
-  before the core reset is not copied again. A load that arrives during the
-  core reset is copied into the pending settings when the reset ends.
+  before the core reset is not copied again. Loads that arrive during the
+  core reset, however many, are copied into the pending settings when the
+  reset ends, and the last one wins.
 - A core reset in mid-traffic cuts the output: the row that was leaving ends
   without ``tlast``.
 
@@ -235,7 +236,7 @@ SRAM read and write of one word in one cycle       never happens: the written SR
                                                    beat is not accepted while a copy is due or was made in the
                                                    last three cycles.
 back-to-back loads                                 each is copied in turn; the last one wins
-``cfg_load`` during a core reset                   copied when the reset ends
+``cfg_load`` during a core reset                   copied when the reset ends; of several, the last one wins
 ``cfg_load`` during a ring reset                   ignored (the ring is in reset)
 core reset against traffic                         no handshake from the first reset edge until the ports open;
                                                    the beat in flight is dropped; output cut mid-row

@@ -340,13 +340,21 @@ clock          edge    period              contents
   handshake completes on a reset edge.
 - The synchronized core reset is ORed into the root gate enable and into
   every leaf gate enable, so every gated register receives its reset edges.
-- The load edge detector (the synchronized toggle and the flop that holds the
-  last toggle level that was copied) sits in the ungated domain. It is not
-  reset by the core reset. It follows the toggle while the ring's
+- The load edge detector (the synchronized toggle, the flop that holds the
+  last toggle level taken, and a flag for a load seen in a core reset) sits
+  in the ungated domain. It is not reset by the core reset. While the ring's
   synchronized reset, brought into ``clk`` through a two-flop synchronizer,
-  is asserted, and otherwise updates only when a copy into the pending
-  settings is made. A copy is not made during a core reset, so a load that
-  arrives during a core reset is copied when the reset ends.
+  is asserted, it follows the toggle and clears the flag, so the toggle's
+  clearing is never a load. Otherwise a toggle level other than the one held
+  makes a copy into the pending settings, and the detector takes the level
+  with the copy. No copy is made during a core reset: the detector follows
+  the toggle and sets the flag when the level changes, and the flag makes one
+  copy when the reset ends. Every load whose toggle crosses during the reset
+  is therefore copied then, the last one winning, and a load copied before
+  the reset is not copied again. A copy always follows a change of the
+  toggle that has crossed. A load whose edge meets the copy at the end of a
+  reset crosses in turn and is copied again within three cycles, while the
+  frame-start beat still waits for the copy.
 - Modes are ``func`` and ``shift``. Scan is full and every reset is
   synchronous, so no test-mode bypass is needed. Eight chains use
   ``scan_in[7:0]``, ``scan_out[7:0]`` and ``scan_en``; seven are on ``clk``

@@ -81,10 +81,12 @@ module cac_cfg_ring (
     // LOAD EDGE DETECTOR
     // These flops are on the ungated clock and not reset by the core reset, so a load
     // is seen while the core is idle or in reset, and one copied before a core reset
-    // is not copied again.
+    // is not copied again. During a core reset the detector follows the toggle and
+    // remembers that it moved, so every load made in the reset is copied once it ends.
     wire toggle_sync;
     wire ring_reset_sync;
     reg  copied_level;
+    reg  load_in_reset;
 
     cac_sync u_toggle_sync (
         .clk (clk),
@@ -110,13 +112,21 @@ module cac_cfg_ring (
         ring_reset_recent <= {ring_reset_recent[1:0], ring_reset_sync};
     end
 
-    wire copy_due = (toggle_sync != copied_level) & ~ring_reset_window;
+    wire toggle_moved = toggle_sync != copied_level;
+    wire copy_due = (toggle_moved | load_in_reset) & ~ring_reset_window;
     wire copy = copy_due & ~rst;
 
     // While the ring is in reset the detector follows the toggle, so clearing it is no load.
     always @(posedge clk) begin
-        if (ring_reset_window | copy)
+        if (ring_reset_window | copy | rst)
             copied_level <= toggle_sync;
+    end
+
+    always @(posedge clk) begin
+        if (ring_reset_window | copy)
+            load_in_reset <= 1'b0;
+        else if (rst & toggle_moved)
+            load_in_reset <= 1'b1;
     end
 
     // PENDING COPY

@@ -47,7 +47,7 @@ scheme = "qualified"
 from = ["u_cfg_ring.holding"]
 to = ["u_cfg_ring.pending"]
 modes = ["func"]
-reason = "holding changes only on a load, on the cfg_clk edge that flips the load toggle, or on a ring reset, during which the load detector copies nothing; pending copies it through u_cfg_ring.u_pending_gate, whose enable follows from the toggle through u_cfg_ring.u_toggle_sync two or more clk cycles later"
+reason = "holding changes only on a load, on the cfg_clk edge that flips the load toggle, or on a ring reset, during which the load detector copies nothing; pending copies it through u_cfg_ring.u_pending_gate, whose enable follows from a change of the toggle through u_cfg_ring.u_toggle_sync two or more clk cycles later, or, for loads whose toggle crossed during a core reset, from the flag u_cfg_ring.load_in_reset when the reset ends; a load whose edge meets that copy crosses in turn and is copied again within three cycles while copy_busy holds the frame start"
 
 [[allow]]
 what = "constant_output"
