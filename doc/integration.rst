@@ -182,7 +182,11 @@ Every port register lies within 30 ps of that mean.
   the block every crossing is synchronized.
 - Both clocks are meant to run through blanking. Idle power comes from the
   block's own clock gates (3.4% of full load), so gating ``clk`` outside the
-  block saves little.
+  block saves little. ``clk`` must run for eight cycles after each load edge,
+  and from the fall of ``cfg_rst_n`` until three ``cfg_clk`` cycles after its
+  rise (Lionfish-CAC interface, section Settings ring). Where the instances
+  share the ring's load strobe, a load for one pipe is a load for every pipe,
+  so every pipe's ``clk`` must run then.
 - In scan shift both clocks run at 10 ns, and ``scan_en`` is held high.
 
 Resets

@@ -127,11 +127,14 @@ first. At a rising edge with ``cfg_load`` high the ring does not shift:
 - bits 18:0 take the synchronized status, which the next 19 shifts return;
 - the load toggle changes state.
 
-The core copies the holding register into its pending settings within eight
-``clk`` cycles after the load edge. Every load writes the holding register,
-so reading the status is also a write of the settings: software shifts in
-the full settings image each time, and a status read with unchanged
-settings simply loads them again. The pending settings become active when
+A load captures every status change made three ``cfg_clk`` cycles or more
+before its edge. The core copies the holding register into its pending
+settings within eight ``clk`` cycles after the load edge. ``clk`` must run
+for eight cycles after each load edge, and from the fall of ``cfg_rst_n``
+until three ``cfg_clk`` cycles after its rise. Every load writes the holding
+register, so reading the status is also a write of the settings: software
+shifts in the full settings image each time, and a status read with
+unchanged settings simply loads them again. The pending settings become active when
 the next frame-start beat is accepted. A load before that frame start
 replaces the pending settings, so the last load wins.
 
@@ -168,7 +171,8 @@ the core reset, and the frame count wraps.
 A frame whose active ``tile_rows`` or ``frame_tiles`` is zero is discarded:
 its beats are accepted and dropped until the next frame-start beat, and
 ``frame_dropped`` is set. Its frame-start beat counts in ``frame_count``,
-and its other beats are not checked for ``tuser`` or ``tlast``.
+none of its beats is checked for ``tlast``, and its other beats are not
+checked for ``tuser``.
 
 The drain at the end of a frame waits until every pair has left the fringe
 stages for the output FIFO. The FIFO itself need not be empty, because its
@@ -213,7 +217,8 @@ for at least four ``cfg_clk`` cycles.
   load toggle without copying, so the toggle's clearing is never taken for a
   load, whether the core is streaming or idle with its clocks gated.
 - ``cfg_load`` in the first ``cfg_clk`` cycle after the reset is a normal
-  load.
+  load, but a load on the first two ``cfg_clk`` edges after the reset
+  captures a status of zero.
 
 Power-up
 ~~~~~~~~
@@ -237,13 +242,18 @@ SRAM read and write of one word in one cycle       never happens: the written SR
                                                    last three cycles.
 back-to-back loads                                 each is copied in turn; the last one wins
 ``cfg_load`` during a core reset                   copied when the reset ends; of several, the last one wins
-``cfg_load`` during a ring reset                   ignored (the ring is in reset)
+``cfg_load`` during a ring reset                   ignored (the ring is in reset); a load on the first two
+                                                   ``cfg_clk`` edges after ``cfg_rst_n`` falls may or may not
+                                                   be copied
 core reset against traffic                         no handshake from the first reset edge until the ports open;
                                                    the beat in flight is dropped; output cut mid-row
 ring reset against traffic                         no effect on the stream or on the active or pending settings
 both resets                                        independent; the order of their release is free
 frame-start beat while a frame is in progress      see malformed input
 status capture against a frame-start beat          the returned ``frame_count`` is N or N + 1, never another value
+status capture against a core reset                each bit returns its old value or zero, so a capture within
+                                                   three ``cfg_clk`` cycles after the clearing edge may return
+                                                   any mix
 =================================================  ===========================================================
 
 Malformed input
@@ -267,9 +277,12 @@ frame start where a tile start is expected         the frame ends early; ``tuser
 tile start after the frame's last tile             frame ends; the beat is then discarded; ``tuser_error``
 =================================================  ===============================================================
 
+Discarded beats are not checked for ``tlast``.
+
 A tile that ends early is flushed as usual, so its rows up to the last
 received one leave complete with ``tlast``. After it the held marker beat is
 taken as the next tile start, or, for a frame start, the frame ends, the
 pipeline drains and the beat starts the new frame. A frame that stops in the
 middle of a row keeps its last rows in the line buffers until the next start
-marker arrives.
+marker arrives. A held marker beat is checked for ``tlast`` as the first
+beat of what it starts.
