@@ -72,3 +72,9 @@ portrait_trial,4a40fa9,route,,,,0,0,65414,559,"make trial test-trial OUTLINE=por
 release_1_6,c2c9150,signoff,37.8,0,11.9,,0,19784,49820,"1.06 GHz grade from a clean clone with an empty HOME: make signoff (26 min) and signoff --release (14 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal 1.4's (run record Release 1.6 runs)"
 release_1_6_g1150,c2c9150,signoff,28.1,0,11.7,,0,19784,50317,"1.15 GHz grade from a third clean clone: make signoff GRADE=g1150 (23 min) and signoff --release (8 min), both SIGNOFF PASS 28 at 870 ps, record matched, own checks pass; DEF, netlist and GDS equal 1.4's (run record Release 1.6 runs)"
 release_1_6_portrait,c2c9150,signoff,31.6,0,11.6,,0,19765,49960,"portrait derivative from a second clean clone: make signoff OUTLINE=portrait (26 min) and signoff --release (15 min), both SIGNOFF PASS 28, record matched, own checks pass; DEF, netlist and GDS equal the working build's; make handoff, test-handoff, trial and test-trial pass (run record Release 1.6 runs)"
+bench_load_in_reset,24926f4,rtl,,,,,,,,"make sim PLUSARGS=+test=load_in_reset on the RTL of release 1.6: BENCH FAIL at the first frame after two loads in one core reset (frame discarded); run alone, the two-load parts and five of nine sweep points fail, the three-load parts pass (run record Loads during a core reset lost in pairs)"
+bench_load_in_reset_mended,74879c8,rtl,,,,,,,,"make sim on the mended detector: BENCH PASS, 273857 cycles, 27 loads; make function: lock, design, bench, coverage, mutants pass, mutants 26 of 30 and 17 of 20 (run record Loads during a core reset lost in pairs)"
+layout_1_7,74879c8,signoff,37.5,0,11.1,,0,19784,49718,"1.06 GHz grade laid out from the mended RTL: make signoff failed only its record (wire 3.0% shorter), signoff --record SIGNOFF PASS 28; own checks pass, rf_read +102.9 ps, IR 1.00% VDD 0.93% VSS, 13.34 mW (run record Layout of release 1.7)"
+layout_1_7_g1150,74879c8,signoff,36.3,0,11.4,,0,19784,50205,"1.15 GHz grade laid out from the mended RTL: signoff --record SIGNOFF PASS 28 at 870 ps; own checks pass, rf_read +76.7 ps, IR 1.04% VDD 0.91% VSS, 14.43 mW (run record Layout of release 1.7)"
+layout_1_7_portrait,74879c8,signoff,28.8,0,12.0,,0,19765,49801,"portrait derivative laid out from the mended RTL: signoff --record SIGNOFF PASS 28; own checks pass, rf_read +64.1 ps, IR 0.75% VDD 0.98% VSS, 13.03 mW (run record Layout of release 1.7)"
+eco_trial_1_7,74879c8,signoff,,,,,0,19784,,"make eco-metal ECO=tests/cases/eco_trial on the 1.06 GHz grade's 1.7 layout: 10 spares, 33 pins rewired, no cell moved, stage hold +9.8 ps; its whole sign-off with --record SIGNOFF PASS lionfish_cac-eco 29 (run record Layout of release 1.7)"
