@@ -26,10 +26,10 @@ Views
 ``build/handoff``, and ``make handoff GRADE=g1150`` those of the 1.15 GHz
 grade into ``build/g1150/handoff``, with the constraints and models at
 870 ps. Each grade's functional models agree with flat timing of its layout
-within 0.46 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz), and
-its shift models within 0.51 ps and 0.60 ps (run record "Hand-off
-shift-mode models"; the release build made the same views, run record
-"Release 1.5 runs"). They
+within 0.35 ps on every timed port (1.06 GHz) and 0.41 ps (1.15 GHz), and
+its shift models within 0.48 ps and 0.54 ps (run record "Layout of release
+1.7"; how the shift models are made, run record "Hand-off shift-mode
+models"). They
 are written, like sign-off's timing, without the router timer's speed-up of
 gates whose inputs switch together, which lowered the early delays of the
 gates read by 3.1 to 3.6 ps (run record "Speed grade 1.15 GHz"). The run record "Hand-off
@@ -65,8 +65,8 @@ timing models, shift mode       ``lionfish_cac_shift_ss.lib``,
   through them must read the cells the same way.
 - ``make check-handoff-pg`` compares ``lionfish_cac.pg.v`` with the final
   netlist: the same instances, cells and signal connections, and VDD and
-  VSS on the nets of those names at every cell and register file (362,317
-  instances at 1.06 GHz, 361,450 at 1.15 GHz, fill and taps included).
+  VSS on the nets of those names at every cell and register file (361,779
+  instances at 1.06 GHz, 361,181 at 1.15 GHz, fill and taps included).
 - The abstract obstructs M1 to M9 over the die except one routing pitch
   around each pin and M9 strap, and its obstructions on M4, M5 and M9 are
   spaced as minimum-width metal (run record "Hand-off abstract and power
@@ -82,7 +82,7 @@ instance is oriented with the demosaic stage on its west side.
 edge       layer    pins                                                 count
 =========  =======  ===================================================  ======
 west       M4       ``s_axis_*``, y from 0.73 to 121.60 um               69
-east       M4       ``m_axis_*``, y from 4.86 to 119.29 um               69
+east       M4       ``m_axis_*``, y from 8.80 to 115.26 um               69
 north      M5       ``cfg_clk``, ``cfg_rst_n``, ``cfg_sdi``,             5
                     ``cfg_load``, ``cfg_sdo``
 south      M5       ``clk``, ``rst_n``, ``scan_en``, ``scan_in[7:0]``,   19
@@ -116,8 +116,8 @@ Three instances
 ---------------
 
 The chip places three instances, one per pipe, stacked north to south in
-R0. We built that stack as a trial top from the views alone (``make trial``,
-run record "Trial top"), and these are its figures. The chip's own floorplan
+R0. That stack was built as a trial top from the views alone (``make
+trial``, run record "Trial top"), and these are its figures. The chip's own floorplan
 may differ, but not below these sizes.
 
 ======================  =======  ================================================
@@ -143,18 +143,20 @@ west strip              0.864    one row of input buffers beside the west pins
   does). These are the conditions under which the timing models were
   checked. An unbuffered pin with a long wire on it is outside them.
 - The top's ``cfg_clk`` tree in the trial delivered the three pins within
-  19.9 ps late at SS and 9.8 ps early at FF, ``p0`` latest, so that each
-  ring link launches later than it captures. The links then hold at FF by
-  +258.0 ps or more (1.06 GHz) and +284.2 ps (1.15 GHz). A tree that
-  reverses the order must keep the skew well inside that.
+  17.9 ps late at SS and 9.0 ps early at FF, ``p2`` latest, so the link
+  from ``p1`` to ``p2`` captures later than it launches. The links hold at
+  FF by +246.7 ps or more (1.06 GHz) and +276.1 ps (1.15 GHz), with each
+  link through a ``BUFx4``, repeaters and the ``BUFx2`` beside the next
+  pin. A tree with more skew must keep it well inside that.
 
 A stream input's 424 ps budget counts at the block's pin, driven by a BUFx2.
 A top that puts its own buffer beside the pin spends part of it: in the
-trial the buffer, its wire and the slower edge at the pin took about 27 ps
-of ``m_axis_tready``'s slack, and a top port budgeted with the unchanged
-424 ps read +14.5 ps at 943 ps and -7.9 ps at 870 ps (``p1``, the worst), against +49.1 ps and
-+26.7 ps at the block's pin. Another 7.5 ps of that came from the trial's
-way of counting the budget from its own clock buffer's late arrival. The
+trial the buffer, its wire, the slower edge at the pin and the trial's way
+of counting the budget from its own clock buffer's late arrival took about
+34 ps of ``m_axis_tready``'s slack (run record "Trial top"), and a top port
+budgeted with the unchanged 424 ps read -0.1 ps at 943 ps and +4.5 ps at
+870 ps (``p0``, the worst), against +34.1 ps and +36.7 ps at the block's
+pin (run record "Layout of release 1.7"). The
 chip must deliver ``m_axis_tready`` to the input of its buffer early by
 the buffer's delay, or give the block's pin the full budget.
 
@@ -164,10 +166,10 @@ Clocks
 =============  ========  ========  ==========================  ===========================
 clock          grade     period    insertion delay, SS         insertion delay, FF
 =============  ========  ========  ==========================  ===========================
-``clk``        1.06 GHz  943 ps    239.8 ps, skew 20.6 ps      156.5 ps, skew 18.9 ps
-``cfg_clk``    1.06 GHz  10 ns     160.2 ps, skew 5.6 ps       107.0 ps, skew 7.6 ps
-``clk``        1.15 GHz  870 ps    243.2 ps, skew 19.1 ps      158.7 ps, skew 18.0 ps
-``cfg_clk``    1.15 GHz  10 ns     163.0 ps, skew 6.2 ps       108.2 ps, skew 7.6 ps
+``clk``        1.06 GHz  943 ps    242.4 ps, skew 20.2 ps      156.5 ps, skew 16.2 ps
+``cfg_clk``    1.06 GHz  10 ns     164.7 ps, skew 8.9 ps       109.3 ps, skew 8.4 ps
+``clk``        1.15 GHz  870 ps    245.3 ps, skew 17.2 ps      161.0 ps, skew 17.9 ps
+``cfg_clk``    1.15 GHz  10 ns     148.9 ps, skew 5.9 ps       98.6 ps, skew 5.5 ps
 =============  ========  ========  ==========================  ===========================
 
 The insertion delay is the mean arrival at the block's registers from the
@@ -181,7 +183,7 @@ Every port register lies within 30 ps of that mean.
 - ``cfg_clk`` is asynchronous to ``clk`` and needs no relation to it. Inside
   the block every crossing is synchronized.
 - Both clocks are meant to run through blanking. Idle power comes from the
-  block's own clock gates (3.4% of full load), so gating ``clk`` outside the
+  block's own clock gates (3.6% of full load), so gating ``clk`` outside the
   block saves little. ``clk`` must run for eight cycles after each load edge,
   and from the fall of ``cfg_rst_n`` until three ``cfg_clk`` cycles after its
   rise (Lionfish-CAC interface, section Settings ring). Where the instances
@@ -215,7 +217,7 @@ Port budgets
 The stream ports' budgets are the specification's, taken from the mean
 clock arrival at the block's registers; the stand-alone constraints give them
 as numbers against the clock pin. The mean is taken over every register of
-the clock in both modes (7,039 on ``clk``, 1,804 on ``cfg_clk``), in OpenSTA
+the clock in both modes (7,040 on ``clk``, 1,804 on ``cfg_clk``), in OpenSTA
 with one corner and one mode a session. With the kit's clock gate views,
 OpenSTA passes no rising edge through a gate that ``scan_en`` holds open, so
 the hand-off's OpenSTA sessions read copies of those views without the
@@ -229,22 +231,22 @@ block").
 ports                              budget       1.06 GHz         1.15 GHz
                                                 setup, hold      setup, hold
 =================================  ===========  ===============  ===============
-``s_axis_tdata``, ``tuser``,       in 424 ps    +132.7, +15.1    +31.3, +16.5
+``s_axis_tdata``, ``tuser``,       in 424 ps    +115.7, +17.4    +67.5, +15.0
 ``tlast``, ``tvalid``
-``m_axis_tready``                  in 424 ps    +49.1, +24.4     +26.7, +35.8
-``m_axis_tdata``, ``tuser``,       out 377 ps   +274.0, +48.3    +189.4, +49.0
+``m_axis_tready``                  in 424 ps    +34.1, +20.9     +36.7, +21.7
+``m_axis_tdata``, ``tuser``,       out 377 ps   +327.9, +56.3    +189.9, +54.8
 ``tlast``, ``tvalid``,
 ``s_axis_tready``
-``cfg_sdi``, ``cfg_load``          in 5 ns      +4,337, +32.0    +4,176, +46.3
-``cfg_sdo``                        out 5 ns     +4,675, +109.6   +4,653, +121.0
+``cfg_sdi``, ``cfg_load``          in 5 ns      +3,722, +37.9    +4,019, +51.9
+``cfg_sdo``                        out 5 ns     +4,676, +113.3   +4,629, +128.7
 =================================  ===========  ===============  ===============
 
 Slacks are in ps, setup at SS and hold at FF. The budgets are the same in
 both grades, so at 870 ps each input has 446 ps and each output 493 ps
 inside the block.
 The budgets hold with a ``BUFx2_ASAP7_75t_L`` driving each input and 4 fF on
-each output. ``m_axis_tready`` is the tightest port in both grades (with
-``s_axis_tvalid`` close behind it at 870 ps), because it decides
+each output. ``m_axis_tready`` is the tightest port in both grades, because
+it decides
 the output FIFO's push and pop within the cycle, and so reaches the FIFO
 count, the credit to the sequencer and the entries' clock-gate enables. The
 scan ports are timed in shift mode with 5 ns budgets and met with more than
@@ -277,11 +279,11 @@ Power
 =====================================  ========  ========  ===============================
 figure                                 1.06 GHz  1.15 GHz  source
 =====================================  ========  ========  ===============================
-full load, standard cells              13.3 mW   14.6 mW   sign-off power, TT
+full load, standard cells              13.3 mW   14.4 mW   sign-off power, TT
 full load, register files (estimate)   53.6 mW   58.1 mW   sign-off power, TT
-full load, total (estimate)            66.9 mW   72.7 mW   sign-off power, TT
-full load, standard cells              12.9 mW   14.2 mW   idle-ratio check, TT
-idle, standard cells                   0.44 mW   0.47 mW   idle-ratio check, TT (3.4%, 3.3%)
+full load, total (estimate)            66.9 mW   72.5 mW   sign-off power, TT
+full load, standard cells              13.0 mW   14.0 mW   idle-ratio check, TT
+idle, standard cells                   0.46 mW   0.49 mW   idle-ratio check, TT (3.6%, 3.5%)
 =====================================  ========  ========  ===============================
 
 Full load is the sustained stretch of the workload run, two frames at two
@@ -302,25 +304,27 @@ are not part of it and need a budget of their own, which the chip team sets.
 =====  ========  ===============  ==================================================
 rail   grade     worst drop       where
 =====  ========  ===============  ==================================================
-VDD    1.06 GHz  9.4 mV (1.35%)   (169.02, 97.74) um, cells of the output FIFO at
-                                  the east edge, 9 to 10 um east of the last VDD
-                                  stack
-VSS    1.06 GHz  7.7 mV (1.10%)   (74.74, 71.28) um, a clock tree buffer between the
-                                  pairs at 61.05 and 80.78 um, 7.4 um from a VSS
-                                  stack
-VDD    1.15 GHz  8.5 mV (1.21%)   (11.61, 52.11) um, a clock tree leaf buffer in the
-                                  input strip, 4.4 um east of the pair at 7.18 um
-VSS    1.15 GHz  7.5 mV (1.07%)   (169.21, 90.72) um, an output port buffer at the
-                                  east edge
+VDD    1.06 GHz  7.0 mV (1.00%)   (11.93, 65.07) um, repair buffers in the input
+                                  strip, 6.1 um from a VDD stack
+VSS    1.06 GHz  6.5 mV (0.93%)   (149.36, 88.56) um, a clock leaf buffer between
+                                  the pairs at 139.98 and 159.72 um, 8.1 um from a
+                                  VSS stack
+VDD    1.15 GHz  7.2 mV (1.04%)   (69.44, 21.87) um, a clock leaf buffer between
+                                  the pairs at 61.05 and 80.78 um, 9.7 um from a
+                                  VDD stack
+VSS    1.15 GHz  6.4 mV (0.91%)   (111.73, 111.78) um, a clock leaf buffer between
+                                  the pairs at 100.52 and 120.25 um, 9.8 um from a
+                                  VSS stack
 =====  ========  ===============  ==================================================
 
-Both grades leave the chip the rest of the 2% (0.65% or more on each rail
-at 1.06 GHz, 0.79% or more at 1.15 GHz).
+Both grades leave the chip the rest of the 2% (1.00% or more on each rail
+at 1.06 GHz, 0.96% or more at 1.15 GHz).
 The register files' clock cells stand under M9 pairs: the nine buffers
 that drive their clock pins within 2.4 um of a stack of each net, and the
 register files' clock gate and the root gate within 2.4 um. They drop
-4.8 mV at most. Each buffer drives the 50 fF of its register file's two
-clock pins and draws about 56 uA, and its drop follows that load. Sign-off's
+4.4 mV at most at 1.06 GHz and 4.8 mV at 1.15 GHz (``make ir-cells``).
+Each buffer drives the 50 fF of its register file's two clock pins and
+draws about 53 uA (58 uA at 1.15 GHz), and its drop follows that load. Sign-off's
 ir was run on the 1.2 layout, whose clock cells stand in the same places,
 with the register files' clock pins made heavier
 in a copy of their view (``make ir-load``): the block stays within 2% with
@@ -334,7 +338,7 @@ flows through the pairs over the array columns and does not raise these
 drops.
 
 The block draws 95.63 mA from each rail at full load (estimate) at
-1.06 GHz and 103.9 mA at 1.15 GHz, 8.6% more. The chip must deliver the
+1.06 GHz and 103.58 mA at 1.15 GHz, 8.3% more. The chip must deliver the
 current of the grade that it places to the twelve M9 pins of each rail of
 every instance, as below (mA for each rail and grade), with its own drop on
 top of the block's.
@@ -342,23 +346,23 @@ top of the block's.
 ==============  =========  =========  =========  =========  ==============================
 M9 pair, x um   VDD 1.06   VSS 1.06   VDD 1.15   VSS 1.15   feeds
 ==============  =========  =========  =========  =========  ==============================
-7.18            1.36       1.37       1.53       1.53       input strip
-18.44           25.61      25.64      27.95      27.99      register file column 1 and its
+7.18            1.34       1.35       1.21       1.21       input strip
+18.44           25.66      25.70      27.76      27.76      register file column 1 and its
                                                             rows
-26.87           0.61       0.63       0.67       0.68       column channel
-35.34           25.76      25.78      27.84      27.85      register file column 2 and its
+26.87           0.68       0.70       0.52       0.53       column channel
+35.34           25.68      25.69      27.72      27.77      register file column 2 and its
                                                             rows
-43.77           0.56       0.55       0.59       0.61       column channel
-52.24           25.74      25.71      27.74      27.73      register file column 3 and its
+43.77           0.47       0.48       0.62       0.67       column channel
+52.24           25.73      25.72      27.84      27.80      register file column 3 and its
                                                             rows
-61.05           1.91       2.14       1.96       2.19       register files' clock buffers,
+61.05           1.80       2.03       2.02       2.25       register files' clock buffers,
                                                             window, west
-80.78           2.15       2.14       2.38       2.46       clock root, window
-100.52          2.18       2.25       2.61       2.58       window
-120.25          2.42       2.36       2.47       2.44       window, east
-139.98          2.88       3.11       3.22       3.46       interpolators
-159.72          4.46       3.94       4.93       4.38       fringe stage, output FIFO
-total           95.63      95.63      103.89     103.90
+80.78           2.13       2.12       2.25       2.32       clock root, window
+100.52          2.27       2.34       2.65       2.64       window
+120.25          2.28       2.20       2.55       2.54       window, east
+139.98          3.00       3.29       3.37       3.66       interpolators
+159.72          4.57       4.02       5.06       4.45       fringe stage, output FIFO
+total           95.62      95.63      103.58     103.58
 ==============  =========  =========  =========  =========  ==============================
 
 Each pair is a VDD strap to the west and a VSS strap to the east, 1.6 um
@@ -369,15 +373,16 @@ change the table too. The three pairs over the register file columns carry
 the register files' current, about four fifths of the total. Release 1.2
 moved the six eastern pairs: the first now stands at the start of the rows
 beside the array, and the others follow at 19.73 um (1.1: 67.15 to 160.73
-um at 18.72 um), and 1.3 keeps them. The figures are from the whole
-sign-off runs of 1.3 and of the 1.15 GHz grade (``make ir-pairs``, with
-``GRADE=g1150`` for the grade, and ``make ir-cells`` on 1.3).
+um at 18.72 um), and later releases keep them. The figures are from the
+whole sign-off runs of 1.7 (``make ir-pairs`` and ``make ir-cells``, with
+``GRADE=g1150`` for the grade).
 
 Spare cells
 -----------
 
 The block holds 58 clusters of spare cells for metal-only changes after
-release, 928 cells or 1.86% of its 49,820 standard cells. Each cluster holds
+release, 928 cells or 1.87% of its 49,718 placed cells (1.15 GHz: 59
+clusters, 944 cells, 1.88% of 50,205). Each cluster holds
 16 LVT cells in two rows:
 
 =====================  =======  ===========================================
@@ -406,19 +411,21 @@ every rule of a working cell.
 
 Each floorplan region gets clusters in proportion to its cells, on a grid
 over the region kept 4 um clear of the pin shapes, so they are closest
-where the logic is densest. None lies in the register files' halo.
+where the logic is densest. None lies in the register files' halo. The
+cells below are those of the 1.06 GHz placement (``make check-floorplan``);
+3,497 more stand outside the regions.
 
 =================  ========  =========  ====================
 region             clusters  cells      cells per cluster
 =================  ========  =========  ====================
-window, R half     10        8,584      858
-window, B half     11        8,954      814
-north band         16        12,869     804
-ring               8         7,233      904
-R interpolators    3         2,328      776
-B interpolators    3         2,373      791
-east column        6         4,800      800
-input strip        1         908        908
+window, R half     10        8,129      813
+window, B half     11        8,073      734
+north band         16        12,567     785
+ring               8         6,364      796
+R interpolators    3         2,278      759
+B interpolators    3         2,280      760
+east column        6         4,240      707
+input strip        1         531        531
 =================  ========  =========  ====================
 
 A change after release is made on the released final database and never by
@@ -462,32 +469,32 @@ Portrait IR drop
 ~~~~~~~~~~~~~~~~
 
 The grid has the default's structure, with a pair over each register file
-and each pin channel of the row. The block draws 94.67 mA from each rail
+and each pin channel of the row. The block draws 94.96 mA from each rail
 at full load (estimate), delivered by fourteen M9 pairs (mA for each rail):
 
 ==============  =========  =========  ==================================
 M9 pair, x um   VDD        VSS        feeds
 ==============  =========  =========  ==================================
-5.32            2.01       2.61       west pin channel, west band
-14.71           10.26      9.93       register file 0
-23.18           9.46       9.54       register file 1
-31.54           1.38       1.44       pin channel of 1 and 2
-39.93           9.75       9.76       register file 2
-48.41           9.74       9.72       register file 3
-56.75           1.82       1.99       pin channel of 3 and 4
-65.14           10.39      10.39      register file 4
-73.62           10.06      9.88       register file 5
-81.98           1.35       1.31       pin channel of 5 and 6
-90.37           9.40       9.31       register file 6
-98.84           9.38       9.40       register file 7
-107.19          0.77       0.61       pin channel of 7 and 8
-115.58          8.89       8.78       register file 8
-total           94.67      94.68
+5.32            2.00       2.60       west pin channel, west band
+14.71           10.31      10.01      register file 0
+23.18           9.50       9.54       register file 1
+31.54           1.27       1.32       pin channel of 1 and 2
+39.93           9.79       9.81       register file 2
+48.41           9.76       9.79       register file 3
+56.75           1.97       2.12       pin channel of 3 and 4
+65.14           10.33      10.26      register file 4
+73.62           9.95       9.81       register file 5
+81.98           1.41       1.42       pin channel of 5 and 6
+90.37           9.55       9.42       register file 6
+98.84           9.40       9.39       register file 7
+107.19          0.79       0.65       pin channel of 7 and 8
+115.58          8.93       8.81       register file 8
+total           94.96      94.96
 ==============  =========  =========  ==================================
 
 Each pair runs over the full height, and the pairs over the register files
-also feed the logic under them. The worst drop is 5.26 mV (0.75%) on VDD
-and 6.83 mV (0.98%) on VSS.
+also feed the logic under them. The worst drop is 5.25 mV (0.75%) on VDD
+and 6.85 mV (0.98%) on VSS.
 
 Portrait clocks and ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,8 +505,8 @@ the core; ``cfg_clk`` enters on the west edge.
 =============  ========  ==========================  ===========================
 clock          period    insertion delay, SS         insertion delay, FF
 =============  ========  ==========================  ===========================
-``clk``        943 ps    248.1 ps, skew 24.2 ps      161.0 ps, skew 23.4 ps
-``cfg_clk``    10 ns     165.6 ps, skew 6.1 ps       111.2 ps, skew 7.4 ps
+``clk``        943 ps    247.9 ps, skew 24.2 ps      161.6 ps, skew 22.2 ps
+``cfg_clk``    10 ns     164.6 ps, skew 5.9 ps       110.5 ps, skew 6.2 ps
 =============  ========  ==========================  ===========================
 
 Every port register lies within 30 ps of the mean at SS and FF. The port
@@ -509,18 +516,18 @@ slacks in flat timing of the final layout with the hand-off parasitics
 =================================  ===========  ===============
 ports                              budget       setup, hold
 =================================  ===========  ===============
-``s_axis_tdata``, ``tuser``,       in 424 ps    +143.7, +12.1
+``s_axis_tdata``, ``tuser``,       in 424 ps    +140.8, +14.0
 ``tlast``, ``tvalid``
-``m_axis_tready``                  in 424 ps    +51.5, +20.5
-``m_axis_*`` outputs,              out 377 ps   +232.3, +46.7
+``m_axis_tready``                  in 424 ps    +50.8, +29.9
+``m_axis_*`` outputs,              out 377 ps   +296.2, +48.1
 ``s_axis_tready``
-``cfg_sdi``, ``cfg_load``          in 5 ns      +4,015, +42.0
-``cfg_sdo``                        out 5 ns     +4,619, +138.7
+``cfg_sdi``, ``cfg_load``          in 5 ns      +4,145, +35.6
+``cfg_sdo``                        out 5 ns     +4,642, +127.8
 =================================  ===========  ===============
 
-The functional models agree with flat timing within 0.51 ps and the shift
-models within 0.52 ps, and the stand-alone constraints with sign-off's
-within 0.17 ps. The IR margin above is 1.02% on VSS and 1.25% on VDD of
+The functional models agree with flat timing within 0.38 ps and the shift
+models within 0.47 ps, and the stand-alone constraints with sign-off's
+within 1.35 ps. The IR margin above is 1.02% on VSS and 1.25% on VDD of
 the 2%, left to the chip.
 
 Portrait trial top
@@ -535,9 +542,9 @@ them and the chip's ``m_axis`` side, fed from the corridor's west end. The
 trial needed a 2.16 um corridor, 1.404 um between instances (the blocks'
 M8 obstructions need 1.0 um of spacing), a 0.864 um west strip, a 1.62 um
 north strip for the input buffers and a 1.89 um east strip for the supply
-stack to Pad. The ring links held hold at FF by +283.1 ps with a buffer
+stack to Pad. The ring links held hold at FF by +268.2 ps with a buffer
 beside every pin and repeaters on the corridor. ``m_axis_tready`` read
-+15.8 ps at the trial's south ports against +51.5 ps at the block's pin,
++17.6 ps at the trial's south ports against +50.8 ps at the block's pin,
 and the chip's remedy is the default outline's: deliver it to the input
 of its buffer early by the buffer's delay, or give the block's pin the
 full budget.
@@ -552,7 +559,7 @@ Not in the block, and not checked
 - DRC ran on sampled windows of the die (run record "DRC over the die").
 - With the kit's clock gate views, plain OpenSTA disables the gates'
   unconditioned clock arc when ``scan_en`` is 1, and leaves every register
-  behind a gate unclocked in shift mode (all but 12 of the 7,039 ``clk``
+  behind a gate unclocked in shift mode (all but 13 of the 7,040 ``clk``
   registers and 872 of the 1,804 ``cfg_clk`` registers). Chip timing of
   shift mode in OpenSTA, flat or through the shift models, must read the
   views without the condition on the gates' fall arc, as the block's

@@ -87,6 +87,85 @@ Weaknesses and misses
 - No shift-mode timing model and no TT views. The abstract was not tried in
   a top.
 
+Release 1.7
+-----------
+
+Release 1.7 mends the settings ring's load edge detector, so that every
+load made during a core reset is copied when the reset ends, and lays out
+the 1.06 GHz grade, the 1.15 GHz grade and the portrait derivative again
+from the mended RTL. Synthesis, the stage scripts, constraints, outlines,
+pin edges, supply straps, regions and spare-cell plans are those of 1.6.
+
+What changed
+~~~~~~~~~~~~
+
+- Load edge detector. Two loads made in one core reset, or a load and a
+  status read, were lost: the pending settings kept the zeros of the reset
+  and every frame was dropped until another load. So was a load whose
+  toggle had not crossed when the reset took hold, followed by one in the
+  reset. During a core reset the detector now takes each new level of the
+  toggle and sets a flag, which makes one copy when the reset ends; the last
+  load wins, whatever their number (specification, section "Clocks, resets
+  and modes"; design review, R3). The change is one flop and a few gates.
+- The bench has a tenth run, ``load_in_reset``: two and three loads in one
+  core reset, and loads whose edges fall from 3.8 ns before to 7.9 ns after
+  the fall of ``rst_n`` followed by one in the reset, each then a frame of
+  the last image's shape. It failed on the RTL of 1.6 (run record "Loads
+  during a core reset lost in pairs").
+- The interface states that ``clk`` must run for eight cycles after each
+  load edge and through a ring reset, when a load captures a status change,
+  what loads near a ring reset capture and copy, what a status capture
+  near a core reset returns, and which beats are checked for ``tlast``. The
+  integration notes' clock rules carry the ``clk`` limit and note that a
+  shared load strobe loads every pipe.
+- All three builds are laid out again. The pins keep their edges and
+  layers, and the two grades still share one placement of them, but 155 of
+  the 162 signal pins move along their edges (up to 103 um, 107 um on the
+  portrait): the chip must take 1.7's abstract and the other views.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+In the working checkout on ``74879c8`` (run record "Layout of release
+1.7"), each build's whole sign-off ended ``SIGNOFF PASS`` with 28 checks
+and the lock passing, once its record was written again for the new layout,
+and every own check passed on the same netlist, including the proof of the
+final netlist against the mended RTL. ``make handoff`` and ``make
+test-handoff`` passed on all three builds.
+
+==============================  ======================  ==========  ==========  ==========
+figure                          aim of the release      1.06 GHz    1.15 GHz    portrait
+==============================  ======================  ==========  ==========  ==========
+setup, func, SS, 5% OCV         +10 ps at least         +37.5 ps    +36.3 ps    +28.8 ps
+hold, func, FF                  +10 ps at least         +11.1 ps    +11.4 ps    +12.0 ps
+register file read slack        reported                +102.9 ps   +76.7 ps    +64.1 ps
+clk insertion, SS               250 ps (280 at 1.15)    242.4 ps    245.3 ps    247.9 ps
+port registers vs mean          30 ps at most           8.6 ps      9.8 ps      12.2 ps
+IR drop at full load            1.8% per rail at most   1.00%       1.04%       0.98%
+SLVT share                      25% at most             10.3%       9.7%        8.4%
+idle ratio                      15% at most             3.6%        3.5%        3.6%
+placed cells                    53,000 at most          49,718      50,205      49,801
+spare cells at placement        1.5 to 2%               1.93%       1.94%       1.93%
+standard-cell power             16.0 mW at 1.15 GHz     13.34 mW    14.43 mW    13.03 mW
+die area                        21,037 um2 at most      21,036 um2  21,036 um2  21,016 um2
+==============================  ======================  ==========  ==========  ==========
+
+Weaknesses and misses
+~~~~~~~~~~~~~~~~~~~~~
+
+- The pins moved, as above: a fix laid out anew moves them, since no pin
+  plan is frozen.
+- ``m_axis_tready`` has +34.1 ps at the 1.06 GHz grade's pin (1.6:
+  +49.1 ps), so at the trial top's east ports it reads -0.1 ps, against
+  +14.5 ps in 1.6; at 1.15 GHz it reads +4.5 ps (1.6: -7.9 ps). The
+  block meets its own budget; the chip's remedy is in the integration
+  notes.
+- The new mutant survivor, the reset term of the detector flag's set
+  condition, is equivalent; the draw over all modules catches 26 of 30, at
+  its bar.
+- The ECO trial was run again on the 1.06 GHz grade's layout only.
+- The weaknesses of release 1.6 stand for all three builds.
+
 Release 1.6
 -----------
 

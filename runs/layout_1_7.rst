@@ -21,8 +21,8 @@ Runs, in the working checkout on ``74879c8`` (8 threads for layout):
   check-floorplan-ports`` with ``CHECK_SPEF_SS`` and ``CHECK_SPEF_TT``),
   ``make check-floorplan`` on each placement, ``make ir-pairs``,
   ``runs/power_split.py`` on each power table;
-- ``make handoff`` for each build, and ``make test-handoff``, ``make
-  trial`` and ``make test-trial`` for the 1.06 GHz grade;
+- ``make handoff``, ``make test-handoff`` and ``make trial`` for each
+  build, and ``make test-trial`` for the 1.06 GHz grade and the portrait;
 - ``make eco-metal ECO=tests/cases/eco_trial`` and the ECO's whole
   sign-off on the 1.06 GHz grade.
 
@@ -215,8 +215,33 @@ reads -0.1 ps (``p0``), -0.1 ps (``p1``) and +1.9 ps (``p2``) at SS in the
 hierarchical timing and 0.0, +0.1 and +2.0 ps flat (1.6: +14.8, +14.5 and
 +17.1 ps), the 15 ps that the block's pin lost: the top's buffer, wire and
 budget counting take the rest, as run record "Trial top" reads them.
-``make test-handoff`` and ``make test-trial`` passed, each check refusing
-its broken copy.
+The other two trial tops::
+
+    trial straps: PASS 72 straps of 3 instances (VDD 12, VSS 12 each), each with V9 vias of its own net (fewest 7, most 8)
+    trial timing func g1150: PASS 1690 checks within 2 ps (largest 0.58 ps), 210 untimed in both, of 1900
+    trial timing shift g1150: PASS 1786 checks within 2 ps (largest 0.58 ps), 114 untimed in both, of 1900
+    trial straps: PASS 84 straps of 3 instances (VDD 14, VSS 14 each), each with V9 vias of its own net (fewest 10, most 11)
+    trial timing func portrait: PASS 1690 checks within 2 ps (largest 0.37 ps), 210 untimed in both, of 1900
+    trial timing shift portrait: PASS 1786 checks within 2 ps (largest 0.37 ps), 114 untimed in both, of 1900
+
+Both routed with no violation. Worst of the hierarchical and flat figures
+at each trial's ports, ps:
+
+=======================  ===========  ===========  ===========
+figure                   1.06 GHz     1.15 GHz     portrait
+=======================  ===========  ===========  ===========
+``m_axis_tready`` setup  -0.1         +4.5         +17.6
+(1.6)                    (+14.5)      (-7.9)       (+15.8)
+ring links, hold at FF   +246.7       +276.1       +268.2
+(1.6)                    (+258.0)     (+284.2)     (+283.1)
+``cfg_clk`` pins, SS     17.9 apart,  17.9 apart,  12.3 apart,
+                         ``p2`` last  ``p2`` last  ``p0`` last
+=======================  ===========  ===========  ===========
+
+At 1.15 GHz the port now passes, since the block's pin gained 10 ps; at
+943 ps it misses by 0.1 ps, since the pin lost 15 ps. ``make test-handoff``
+on each build and ``make test-trial`` on the 1.06 GHz grade and the
+portrait passed, each check refusing its broken copy.
 
 Metal-only ECO trial
 --------------------
