@@ -131,7 +131,12 @@ In the working checkout on ``74879c8`` (run record "Layout of release
 and the lock passing, once its record was written again for the new layout,
 and every own check passed on the same netlist, including the proof of the
 final netlist against the mended RTL. ``make handoff`` and ``make
-test-handoff`` passed on all three builds.
+test-handoff`` passed on all three builds. Release 1.7 is ``d015756``:
+from clean checkouts of ``8d478b1``, which differs from it in documents
+only, ``make signoff`` and ``signoff run ... --release`` ended ``SIGNOFF
+PASS`` with 28 checks on all three builds, with the record matched, and
+each final DEF, netlist and GDS equals the working build's (run record
+"Release 1.7 runs").
 
 ==============================  ======================  ==========  ==========  ==========
 figure                          aim of the release      1.06 GHz    1.15 GHz    portrait

@@ -78,3 +78,6 @@ layout_1_7,74879c8,signoff,37.5,0,11.1,,0,19784,49718,"1.06 GHz grade laid out f
 layout_1_7_g1150,74879c8,signoff,36.3,0,11.4,,0,19784,50205,"1.15 GHz grade laid out from the mended RTL: signoff --record SIGNOFF PASS 28 at 870 ps; own checks pass, rf_read +76.7 ps, IR 1.04% VDD 0.91% VSS, 14.43 mW (run record Layout of release 1.7)"
 layout_1_7_portrait,74879c8,signoff,28.8,0,12.0,,0,19765,49801,"portrait derivative laid out from the mended RTL: signoff --record SIGNOFF PASS 28; own checks pass, rf_read +64.1 ps, IR 0.75% VDD 0.98% VSS, 13.03 mW (run record Layout of release 1.7)"
 eco_trial_1_7,74879c8,signoff,,,,,0,19784,,"make eco-metal ECO=tests/cases/eco_trial on the 1.06 GHz grade's 1.7 layout: 10 spares, 33 pins rewired, no cell moved, stage hold +9.8 ps; its whole sign-off with --record SIGNOFF PASS lionfish_cac-eco 29 (run record Layout of release 1.7)"
+release_1_7,8d478b1,signoff,37.5,0,11.1,,0,19784,49718,"1.06 GHz grade from a clean clone with an empty HOME: make signoff stopped once by the out-of-memory killer, run again in the clone (41 min 40 s), SIGNOFF PASS 28, record matched, own checks pass; signoff --release SIGNOFF PASS 28 (33 min); DEF, netlist and GDS equal the working build's (run record Release 1.7 runs)"
+release_1_7_g1150,8d478b1,signoff,36.3,0,11.4,,0,19784,50205,"1.15 GHz grade from a third clean clone: make signoff stopped once by the out-of-memory killer, run again (29 min), SIGNOFF PASS 28 at 870 ps, record matched, own checks pass; signoff --release SIGNOFF PASS 28 (13 min); DEF, netlist and GDS equal the working build's (run record Release 1.7 runs)"
+release_1_7_portrait,8d478b1,signoff,28.8,0,12.0,,0,19765,49801,"portrait derivative from a second clean clone: make signoff (60 min, shared cores) SIGNOFF PASS 28, record matched, own checks pass; signoff --release SIGNOFF PASS 28 (34 min); DEF, netlist and GDS equal the working build's (run record Release 1.7 runs)"
