@@ -146,8 +146,8 @@ On each final netlist with the extracted parasitics:
     PASS ports: 77 inputs start on a FIXED buffer within 3 um, the farthest s_axis_tdata[9] at 2.33 um
 
 The four-state reset check passed in both release orders on the RTL and
-on each final netlist, and each final netlist's proof against the mended
-RTL ended ``Verdict: EQUIVALENT (exit 0)``. The chains hold 8,844 flops,
+on each final netlist, and each final netlist was proved equal to the
+mended RTL (``make equivalence-final``). The chains hold 8,844 flops,
 one more than in 1.6: the detector's flag.
 
 Hand-off and trial tops

@@ -31,7 +31,7 @@ in sign-off, while the other two clones' ``--release`` runs ran beside it,
 three whole sign-off runs at once. Each was run again in the same clone
 (``make signoff``, which found the layout up to date and redid the whole
 sign-off and the own checks), and the 1.15 GHz clone's second run had the
-machine to itself: used memory, sampled every 15 seconds, peaked at
+machine to itself from its second minute on: used memory, sampled every 15 seconds, peaked at
 18.6 GB, in line with the Makefile's note of about 17 GB for a whole run.
 Nothing was changed in the clones. Two sign-off runs at once had fitted
 before (run record "Release 1.6 runs"); here their peaks met.
@@ -95,14 +95,15 @@ build: scan flush of 8,844 flops in 8 chains, SLVT 10.3%, 9.7% and 8.4%,
 idle ratio 3.6%, 3.5% and 3.6%, ``rf_read`` +102.9, +76.7 and +64.1 ps,
 port registers within 8.6, 9.8 and 12.2 ps of the mean, the four-state
 reset in both release orders, every input's first cell a fixed buffer
-within 2.33 um of its pin, and the final netlist's proof against the RTL
-``Verdict: EQUIVALENT (exit 0)``.
+within 2.33 um of its pin, and the final netlist proved equal to the RTL
+(``make equivalence-final``).
 
 CI
 --
 
 ``.ci/run`` on a clean clone of ``d015756`` with an empty HOME passed in
-16 minutes 47 seconds, while the clones ran beside it.
+16 minutes 47 seconds, while the clones ran beside it, and on ``59432ed``,
+which adds this record, in 12 minutes 16 seconds.
 
 Not run
 -------
